@@ -38,9 +38,13 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch  5.4 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch  5.4 -offset 0.513
+# M8 and M9 carry no signals, so their straps are as wide as the layers allow
+# (2 um) and at 10.8 um, so that each 16 um bump pad lies over a strap of each
+# rail. At 1.6 um and 21.6 um, 9 of the 24 VSS pads had none under them and
+# the bank array's VSS dropped 4.96% (run 08).
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.160 -pitch 10.8 -offset 1.000
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 0.400 -pitch 21.6 -offset 2.000
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 0.400 -pitch 21.6 -offset 2.000
+add_pdn_stripe -grid core -layer M8 -width 2.000 -spacing 1.000 -pitch 10.8 -offset 2.000
+add_pdn_stripe -grid core -layer M9 -width 2.000 -spacing 1.000 -pitch 10.8 -offset 2.000
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -64,13 +68,11 @@ add_pdn_stripe -grid tables -layer M5 -width 0.120 -spacing 0.072 -pitch 2.7 -of
 add_pdn_connect -grid tables -layers {M4 M5}
 add_pdn_connect -grid tables -layers {M5 M6}
 
-# The bank array draws about twice the power density of the rest of the core,
-# so its M8 and M9 straps are twice as dense.
 define_pdn_grid -name banks -macro -cells {fakeram7_64x256} \
     -halo {1.0 1.0 1.0 1.0} -voltage_domains CORE
 add_pdn_stripe -grid banks -layer M5 -width 0.120 -spacing 0.072 -pitch  2.7 -offset 0.300
-add_pdn_stripe -grid banks -layer M8 -width 1.600 -spacing 0.400 -pitch 10.8 -offset 2.000
-add_pdn_stripe -grid banks -layer M9 -width 1.600 -spacing 0.400 -pitch 10.8 -offset 2.000
+add_pdn_stripe -grid banks -layer M8 -width 2.000 -spacing 1.000 -pitch 10.8 -offset 2.000
+add_pdn_stripe -grid banks -layer M9 -width 2.000 -spacing 1.000 -pitch 10.8 -offset 2.000
 add_pdn_connect -grid banks -layers {M4 M5}
 add_pdn_connect -grid banks -layers {M5 M6}
 add_pdn_connect -grid banks -layers {M7 M8}

@@ -14,11 +14,24 @@ import odb
 # -----------------------------------------------------------------------------
 
 # Each rail has its own 50 um lattice, and the two interleave diagonally.
+# The combined array is centred on the die, with VDD at its first position.
+# With VSS starting 50 um in from the lower left corner (run 09), the far
+# corner of the bank array lay 52 um from the nearest VSS bump and dropped
+# 4.35% even on the denser grid.
 BUMP_PITCH_UM = 50.0
 PAD_UM        = 16.0
 LAYER         = "M9"
-ORIGINS       = {"VDD": (25.0, 25.0), "VSS": (50.0, 50.0)}
+RAILS         = ("VDD", "VSS")
 POINT_OFFSETS = (-6.0, -2.0, 2.0, 6.0)
+
+
+def origins(die):
+    step = BUMP_PITCH_UM / 2
+    first = []
+    for low, high in ((die[0], die[2]), (die[1], die[3])):
+        span = (high - low - PAD_UM) // step * step
+        first.append(low + (high - low - span) / 2)
+    return {"VDD": tuple(first), "VSS": (first[0] + step, first[1] + step)}
 
 
 def straps(block, net_name):
@@ -84,7 +97,7 @@ def check(block, path):
     except (OSError, KeyError, tomllib.TOMLDecodeError) as error:
         sys.exit(f"power_sources: cannot read {path}: {error}")
     missed = 0
-    for net_name in ORIGINS:
+    for net_name in RAILS:
         rail = straps(block, net_name)
         points = sources.get(net_name, [])
         off = [(x, y) for layer, x, y in points
@@ -125,7 +138,7 @@ def main():
         "",
         "[power.sources]",
     ]
-    for net_name, origin in ORIGINS.items():
+    for net_name, origin in origins(die).items():
         rail = straps(block, net_name)
         points = []
         joined = []

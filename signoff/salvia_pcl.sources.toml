@@ -8,266 +8,375 @@
 
 [power.sources]
 VDD = [
-    ["M9",   27.760,   19.000],
-    ["M9",   27.760,   23.000],
-    ["M9",   27.760,   27.000],
-    ["M9",   27.760,   31.000],
-    ["M9",   70.960,   19.000],
-    ["M9",   70.960,   23.000],
-    ["M9",   70.960,   27.000],
-    ["M9",   70.960,   31.000],
-    ["M9",  135.760,   19.000],
-    ["M9",  135.760,   23.000],
-    ["M9",  135.760,   27.000],
-    ["M9",  135.760,   31.000],
-    ["M9",  178.960,   19.000],
-    ["M9",  178.960,   23.000],
-    ["M9",  178.960,   27.000],
-    ["M9",  178.960,   31.000],
-    ["M9",  222.160,   19.000],
-    ["M9",  222.160,   23.000],
-    ["M9",  222.160,   27.000],
-    ["M9",  222.160,   31.000],
-    ["M9",   27.760,   69.000],
-    ["M9",   27.760,   73.000],
-    ["M9",   27.760,   77.000],
-    ["M9",   27.760,   81.000],
-    ["M9",   70.960,   69.000],
-    ["M9",   70.960,   73.000],
-    ["M9",   70.960,   77.000],
-    ["M9",   70.960,   81.000],
-    ["M9",  135.760,   69.000],
-    ["M9",  135.760,   73.000],
-    ["M9",  135.760,   77.000],
-    ["M9",  135.760,   81.000],
-    ["M9",  166.758,   77.908],
-    ["M9",  166.758,   81.000],
-    ["M9",  178.960,   69.000],
-    ["M9",  178.960,   73.000],
-    ["M9",  178.960,   77.000],
-    ["M9",  178.960,   81.000],
-    ["M9",  226.008,   77.908],
-    ["M9",  226.008,   81.000],
-    ["M9",  222.160,   69.000],
-    ["M9",  222.160,   71.708],
-    ["M9",   27.760,  119.000],
-    ["M9",   27.760,  123.000],
-    ["M9",   27.760,  127.000],
-    ["M9",   27.760,  131.000],
-    ["M9",   70.960,  119.000],
-    ["M9",   70.960,  123.000],
-    ["M9",   70.960,  127.000],
-    ["M9",   70.960,  131.000],
-    ["M9",  135.760,  119.000],
-    ["M9",  135.760,  123.000],
-    ["M9",  135.760,  127.000],
-    ["M9",  135.760,  131.000],
-    ["M9",  166.758,  125.668],
-    ["M9",  166.758,  127.000],
-    ["M9",  166.758,  131.000],
-    ["M9",  178.960,  119.000],
-    ["M9",  178.960,  123.000],
-    ["M9",  178.960,  127.000],
-    ["M9",  178.960,  131.000],
-    ["M9",  226.008,  125.668],
-    ["M9",  226.008,  127.000],
-    ["M9",  226.008,  131.000],
-    ["M9",   27.760,  169.000],
-    ["M9",   27.760,  173.000],
-    ["M9",   27.760,  177.000],
-    ["M9",   27.760,  181.000],
-    ["M9",   70.960,  169.000],
-    ["M9",   70.960,  173.000],
-    ["M9",   70.960,  177.000],
-    ["M9",   70.960,  181.000],
-    ["M9",  135.760,  169.000],
-    ["M9",  135.760,  173.000],
-    ["M9",  135.760,  177.000],
-    ["M9",  135.760,  181.000],
-    ["M9",  178.960,  169.000],
-    ["M9",  178.960,  173.000],
-    ["M9",  178.960,  177.000],
-    ["M9",  178.960,  181.000],
-    ["M9",  222.160,  171.268],
-    ["M9",  222.160,  173.000],
-    ["M9",  222.160,  177.000],
-    ["M9",  222.160,  181.000],
-    ["M9",   27.760,  219.000],
-    ["M9",   27.760,  223.000],
-    ["M9",   27.760,  227.000],
-    ["M9",   27.760,  231.000],
-    ["M9",   74.258,  219.000],
-    ["M9",   74.258,  223.000],
-    ["M9",   74.258,  227.000],
-    ["M9",   74.258,  231.000],
-    ["M9",  133.508,  219.000],
-    ["M9",  133.508,  223.000],
-    ["M9",  133.508,  227.000],
-    ["M9",  133.508,  231.000],
-    ["M9",  122.708,  219.000],
-    ["M9",  122.708,  223.000],
-    ["M9",  122.708,  227.000],
-    ["M9",  122.708,  231.000],
-    ["M9",  166.758,  219.000],
-    ["M9",  166.758,  223.000],
-    ["M9",  166.758,  227.000],
-    ["M9",  166.758,  231.000],
-    ["M9",  178.960,  219.000],
-    ["M9",  178.960,  223.000],
-    ["M9",  178.960,  227.000],
-    ["M9",  178.960,  231.000],
-    ["M9",  226.008,  219.000],
-    ["M9",  226.008,  223.000],
-    ["M9",  226.008,  227.000],
-    ["M9",  226.008,  231.000],
-    ["M9",   27.760,  269.000],
-    ["M9",   27.760,  273.000],
-    ["M9",   27.760,  277.000],
-    ["M9",   27.760,  281.000],
-    ["M9",   74.258,  269.000],
-    ["M9",   74.258,  273.000],
-    ["M9",   74.258,  277.000],
-    ["M9",   74.258,  281.000],
-    ["M9",  133.508,  269.000],
-    ["M9",  133.508,  273.000],
-    ["M9",  133.508,  277.000],
-    ["M9",  133.508,  281.000],
-    ["M9",  122.708,  269.000],
-    ["M9",  122.708,  273.000],
-    ["M9",  122.708,  277.000],
-    ["M9",  122.708,  281.000],
-    ["M9",  166.758,  269.000],
-    ["M9",  166.758,  273.000],
-    ["M9",  166.758,  277.000],
-    ["M9",  166.758,  281.000],
-    ["M9",  178.960,  269.000],
-    ["M9",  178.960,  273.000],
-    ["M9",  178.960,  277.000],
-    ["M9",  178.960,  281.000],
-    ["M9",  226.008,  269.000],
-    ["M9",  226.008,  273.000],
-    ["M9",  226.008,  277.000],
-    ["M9",  226.008,  281.000],
-    ["M9",   27.760,  319.000],
-    ["M9",   27.760,  323.000],
-    ["M9",   27.760,  327.000],
-    ["M9",   27.760,  331.000],
-    ["M9",   74.258,  319.000],
-    ["M9",   74.258,  323.000],
-    ["M9",   74.258,  327.000],
-    ["M9",   74.258,  331.000],
-    ["M9",  133.508,  319.000],
-    ["M9",  133.508,  323.000],
-    ["M9",  133.508,  327.000],
-    ["M9",  133.508,  331.000],
-    ["M9",  122.708,  319.000],
-    ["M9",  122.708,  323.000],
-    ["M9",  122.708,  327.000],
-    ["M9",  122.708,  331.000],
-    ["M9",  166.758,  319.000],
-    ["M9",  166.758,  323.000],
-    ["M9",  166.758,  327.000],
-    ["M9",  166.758,  331.000],
-    ["M9",  178.960,  319.000],
-    ["M9",  178.960,  323.000],
-    ["M9",  178.960,  327.000],
-    ["M9",  178.960,  331.000],
-    ["M9",  226.008,  319.000],
-    ["M9",  226.008,  323.000],
-    ["M9",  226.008,  327.000],
-    ["M9",  226.008,  331.000],
+    ["M9",   17.960,    7.405],
+    ["M9",   17.960,   11.405],
+    ["M9",   17.960,   15.405],
+    ["M9",   17.960,   19.405],
+    ["M9",   71.960,    7.405],
+    ["M9",   71.960,   11.405],
+    ["M9",   71.960,   15.405],
+    ["M9",   71.960,   19.405],
+    ["M9",   61.160,    7.405],
+    ["M9",   61.160,   11.405],
+    ["M9",   61.160,   15.405],
+    ["M9",   61.160,   19.405],
+    ["M9",  125.960,    7.405],
+    ["M9",  125.960,   11.405],
+    ["M9",  125.960,   15.405],
+    ["M9",  125.960,   19.405],
+    ["M9",  115.160,    7.405],
+    ["M9",  115.160,   11.405],
+    ["M9",  115.160,   15.405],
+    ["M9",  115.160,   19.405],
+    ["M9",  169.160,    7.405],
+    ["M9",  169.160,   11.405],
+    ["M9",  169.160,   15.405],
+    ["M9",  169.160,   19.405],
+    ["M9",  223.160,    7.405],
+    ["M9",  223.160,   11.405],
+    ["M9",  223.160,   15.405],
+    ["M9",  223.160,   19.405],
+    ["M9",  212.360,    7.405],
+    ["M9",  212.360,   11.405],
+    ["M9",  212.360,   15.405],
+    ["M9",  212.360,   19.405],
+    ["M9",   17.960,   57.405],
+    ["M9",   17.960,   61.405],
+    ["M9",   17.960,   65.405],
+    ["M9",   17.960,   69.405],
+    ["M9",   71.960,   57.405],
+    ["M9",   71.960,   61.405],
+    ["M9",   71.960,   65.405],
+    ["M9",   71.960,   69.405],
+    ["M9",   61.160,   57.405],
+    ["M9",   61.160,   61.405],
+    ["M9",   61.160,   65.405],
+    ["M9",   61.160,   69.405],
+    ["M9",  125.960,   57.405],
+    ["M9",  125.960,   61.405],
+    ["M9",  125.960,   65.405],
+    ["M9",  125.960,   69.405],
+    ["M9",  115.160,   57.405],
+    ["M9",  115.160,   61.405],
+    ["M9",  115.160,   65.405],
+    ["M9",  115.160,   69.405],
+    ["M9",  169.160,   57.405],
+    ["M9",  169.160,   61.405],
+    ["M9",  169.160,   65.405],
+    ["M9",  169.160,   69.405],
+    ["M9",  223.160,   57.405],
+    ["M9",  223.160,   61.405],
+    ["M9",  223.160,   65.405],
+    ["M9",  223.160,   69.405],
+    ["M9",  212.360,   57.405],
+    ["M9",  212.360,   61.405],
+    ["M9",  212.360,   65.405],
+    ["M9",  212.360,   69.405],
+    ["M9",   17.960,  107.405],
+    ["M9",   17.960,  111.405],
+    ["M9",   17.960,  115.405],
+    ["M9",   17.960,  119.405],
+    ["M9",   71.960,  107.405],
+    ["M9",   71.960,  111.405],
+    ["M9",   71.960,  115.405],
+    ["M9",   71.960,  119.405],
+    ["M9",   61.160,  107.405],
+    ["M9",   61.160,  111.405],
+    ["M9",   61.160,  115.405],
+    ["M9",   61.160,  119.405],
+    ["M9",  125.960,  107.405],
+    ["M9",  125.960,  111.405],
+    ["M9",  125.960,  115.405],
+    ["M9",  125.960,  119.405],
+    ["M9",  115.160,  107.405],
+    ["M9",  115.160,  111.405],
+    ["M9",  115.160,  115.405],
+    ["M9",  115.160,  119.405],
+    ["M9",  167.758,  107.405],
+    ["M9",  167.758,  111.405],
+    ["M9",  167.758,  112.108],
+    ["M9",  216.208,  107.405],
+    ["M9",  216.208,  111.405],
+    ["M9",  216.208,  112.108],
+    ["M9",   17.960,  157.405],
+    ["M9",   17.960,  161.405],
+    ["M9",   17.960,  165.405],
+    ["M9",   17.960,  169.405],
+    ["M9",   71.960,  157.405],
+    ["M9",   71.960,  161.405],
+    ["M9",   71.960,  165.405],
+    ["M9",   71.960,  169.405],
+    ["M9",   61.160,  157.405],
+    ["M9",   61.160,  161.405],
+    ["M9",   61.160,  165.405],
+    ["M9",   61.160,  169.405],
+    ["M9",  125.960,  157.405],
+    ["M9",  125.960,  161.405],
+    ["M9",  125.960,  165.405],
+    ["M9",  125.960,  169.405],
+    ["M9",  115.160,  157.405],
+    ["M9",  115.160,  161.405],
+    ["M9",  115.160,  165.405],
+    ["M9",  115.160,  169.405],
+    ["M9",  167.758,  157.405],
+    ["M9",  167.758,  159.868],
+    ["M9",  169.160,  171.268],
+    ["M9",  216.208,  157.405],
+    ["M9",  216.208,  159.868],
+    ["M9",  223.160,  171.268],
+    ["M9",  212.360,  171.268],
+    ["M9",   17.960,  207.405],
+    ["M9",   17.960,  211.405],
+    ["M9",   17.960,  215.405],
+    ["M9",   17.960,  219.405],
+    ["M9",   75.258,  211.812],
+    ["M9",   75.258,  215.405],
+    ["M9",   75.258,  219.405],
+    ["M9",   64.458,  211.812],
+    ["M9",   64.458,  215.405],
+    ["M9",   64.458,  219.405],
+    ["M9",  123.708,  211.812],
+    ["M9",  123.708,  215.405],
+    ["M9",  123.708,  219.405],
+    ["M9",  112.908,  211.812],
+    ["M9",  112.908,  215.405],
+    ["M9",  112.908,  219.405],
+    ["M9",  167.758,  211.812],
+    ["M9",  167.758,  215.405],
+    ["M9",  167.758,  219.405],
+    ["M9",  216.208,  211.812],
+    ["M9",  216.208,  215.405],
+    ["M9",  216.208,  219.405],
+    ["M9",   17.960,  257.405],
+    ["M9",   17.960,  261.405],
+    ["M9",   17.960,  265.405],
+    ["M9",   17.960,  269.405],
+    ["M9",   75.258,  259.572],
+    ["M9",   75.258,  261.405],
+    ["M9",   75.258,  265.405],
+    ["M9",   75.258,  269.405],
+    ["M9",   64.458,  259.572],
+    ["M9",   64.458,  261.405],
+    ["M9",   64.458,  265.405],
+    ["M9",   64.458,  269.405],
+    ["M9",  123.708,  259.572],
+    ["M9",  123.708,  261.405],
+    ["M9",  123.708,  265.405],
+    ["M9",  123.708,  269.405],
+    ["M9",  112.908,  259.572],
+    ["M9",  112.908,  261.405],
+    ["M9",  112.908,  265.405],
+    ["M9",  112.908,  269.405],
+    ["M9",  167.758,  259.572],
+    ["M9",  167.758,  261.405],
+    ["M9",  167.758,  265.405],
+    ["M9",  167.758,  269.405],
+    ["M9",  216.208,  259.572],
+    ["M9",  216.208,  261.405],
+    ["M9",  216.208,  265.405],
+    ["M9",  216.208,  269.405],
+    ["M9",   17.960,  307.405],
+    ["M9",   17.960,  311.405],
+    ["M9",   17.960,  315.405],
+    ["M9",   17.960,  319.405],
+    ["M9",   75.258,  307.405],
+    ["M9",   75.258,  311.405],
+    ["M9",   75.258,  315.405],
+    ["M9",   75.258,  319.405],
+    ["M9",   64.458,  307.405],
+    ["M9",   64.458,  311.405],
+    ["M9",   64.458,  315.405],
+    ["M9",   64.458,  319.405],
+    ["M9",  123.708,  307.405],
+    ["M9",  123.708,  311.405],
+    ["M9",  123.708,  315.405],
+    ["M9",  123.708,  319.405],
+    ["M9",  112.908,  307.405],
+    ["M9",  112.908,  311.405],
+    ["M9",  112.908,  315.405],
+    ["M9",  112.908,  319.405],
+    ["M9",  167.758,  307.405],
+    ["M9",  167.758,  311.405],
+    ["M9",  167.758,  315.405],
+    ["M9",  167.758,  319.405],
+    ["M9",  216.208,  307.405],
+    ["M9",  216.208,  311.405],
+    ["M9",  216.208,  315.405],
+    ["M9",  216.208,  319.405],
 ]
 VSS = [
-    ["M9",   47.360,   44.000],
-    ["M9",   47.360,   48.000],
-    ["M9",   47.360,   52.000],
-    ["M9",   47.360,   56.000],
-    ["M9",   90.560,   44.000],
-    ["M9",   90.560,   48.000],
-    ["M9",   90.560,   52.000],
-    ["M9",   90.560,   56.000],
-    ["M9",  155.360,   44.000],
-    ["M9",  155.360,   48.000],
-    ["M9",  155.360,   52.000],
-    ["M9",  155.360,   56.000],
-    ["M9",  198.560,   44.000],
-    ["M9",  198.560,   48.000],
-    ["M9",  198.560,   52.000],
-    ["M9",  198.560,   56.000],
-    ["M9",   47.360,   94.000],
-    ["M9",   47.360,   98.000],
-    ["M9",   47.360,  102.000],
-    ["M9",   47.360,  106.000],
-    ["M9",   90.560,   94.000],
-    ["M9",   90.560,   98.000],
-    ["M9",   90.560,  102.000],
-    ["M9",   90.560,  106.000],
-    ["M9",  153.958,   94.000],
-    ["M9",  153.958,   98.000],
-    ["M9",  153.958,  102.000],
-    ["M9",  153.958,  106.000],
-    ["M9",  143.158,   94.000],
-    ["M9",  143.158,   98.000],
-    ["M9",  143.158,  102.000],
-    ["M9",  143.158,  106.000],
-    ["M9",  202.408,   94.000],
-    ["M9",  202.408,   98.000],
-    ["M9",  202.408,  102.000],
-    ["M9",  202.408,  106.000],
-    ["M9",   47.360,  144.000],
-    ["M9",   47.360,  148.000],
-    ["M9",   47.360,  152.000],
-    ["M9",   47.360,  156.000],
-    ["M9",   90.560,  144.000],
-    ["M9",   90.560,  148.000],
-    ["M9",   90.560,  152.000],
-    ["M9",   90.560,  156.000],
-    ["M9",  153.958,  144.000],
-    ["M9",  153.958,  148.000],
-    ["M9",  153.958,  152.000],
-    ["M9",  153.958,  156.000],
-    ["M9",  143.158,  144.000],
-    ["M9",  143.158,  148.000],
-    ["M9",  143.158,  152.000],
-    ["M9",  143.158,  156.000],
-    ["M9",  202.408,  144.000],
-    ["M9",  202.408,  148.000],
-    ["M9",  202.408,  152.000],
-    ["M9",  202.408,  156.000],
-    ["M9",   47.360,  194.000],
-    ["M9",   47.360,  198.000],
-    ["M9",   47.360,  202.000],
-    ["M9",   47.360,  204.812],
-    ["M9",   90.560,  194.000],
-    ["M9",   90.560,  198.000],
-    ["M9",   90.560,  202.000],
-    ["M9",   90.560,  206.000],
-    ["M9",  155.360,  194.000],
-    ["M9",  155.360,  198.000],
-    ["M9",  155.360,  202.000],
-    ["M9",  155.360,  204.812],
-    ["M9",  198.560,  194.000],
-    ["M9",  198.560,  198.000],
-    ["M9",  198.560,  202.000],
-    ["M9",  198.560,  204.812],
-    ["M9",   50.658,  242.012],
-    ["M9",   50.658,  256.772],
-    ["M9",   90.560,  244.000],
-    ["M9",   90.560,  248.000],
-    ["M9",   90.560,  252.000],
-    ["M9",   90.560,  256.000],
-    ["M9",  153.958,  256.772],
-    ["M9",  153.958,  242.012],
-    ["M9",  202.408,  256.772],
-    ["M9",  202.408,  242.012],
-    ["M9",   50.658,  304.532],
-    ["M9",   50.658,  306.000],
-    ["M9",   90.560,  294.000],
-    ["M9",   90.560,  298.000],
-    ["M9",   90.560,  302.000],
-    ["M9",   90.560,  306.000],
-    ["M9",  153.958,  304.532],
-    ["M9",  153.958,  306.000],
-    ["M9",  202.408,  304.532],
-    ["M9",  202.408,  306.000],
+    ["M9",   47.360,   32.405],
+    ["M9",   47.360,   36.405],
+    ["M9",   47.360,   40.405],
+    ["M9",   47.360,   44.405],
+    ["M9",   36.560,   32.405],
+    ["M9",   36.560,   36.405],
+    ["M9",   36.560,   40.405],
+    ["M9",   36.560,   44.405],
+    ["M9",  101.360,   32.405],
+    ["M9",  101.360,   36.405],
+    ["M9",  101.360,   40.405],
+    ["M9",  101.360,   44.405],
+    ["M9",   90.560,   32.405],
+    ["M9",   90.560,   36.405],
+    ["M9",   90.560,   40.405],
+    ["M9",   90.560,   44.405],
+    ["M9",  144.560,   32.405],
+    ["M9",  144.560,   36.405],
+    ["M9",  144.560,   40.405],
+    ["M9",  144.560,   44.405],
+    ["M9",  198.560,   32.405],
+    ["M9",  198.560,   36.405],
+    ["M9",  198.560,   40.405],
+    ["M9",  198.560,   44.405],
+    ["M9",  187.760,   32.405],
+    ["M9",  187.760,   36.405],
+    ["M9",  187.760,   40.405],
+    ["M9",  187.760,   44.405],
+    ["M9",   47.360,   82.405],
+    ["M9",   47.360,   86.405],
+    ["M9",   47.360,   90.405],
+    ["M9",   47.360,   94.405],
+    ["M9",   36.560,   82.405],
+    ["M9",   36.560,   86.405],
+    ["M9",   36.560,   90.405],
+    ["M9",   36.560,   94.405],
+    ["M9",  101.360,   82.405],
+    ["M9",  101.360,   86.405],
+    ["M9",  101.360,   90.405],
+    ["M9",  101.360,   94.405],
+    ["M9",   90.560,   82.405],
+    ["M9",   90.560,   86.405],
+    ["M9",   90.560,   90.405],
+    ["M9",   90.560,   94.405],
+    ["M9",  143.158,   82.405],
+    ["M9",  143.158,   86.405],
+    ["M9",  143.158,   90.405],
+    ["M9",  143.158,   94.405],
+    ["M9",  187.760,   82.405],
+    ["M9",  187.760,   86.405],
+    ["M9",  187.760,   90.405],
+    ["M9",  187.760,   94.405],
+    ["M9",   47.360,  132.405],
+    ["M9",   47.360,  136.405],
+    ["M9",   47.360,  140.405],
+    ["M9",   47.360,  144.405],
+    ["M9",   36.560,  132.405],
+    ["M9",   36.560,  136.405],
+    ["M9",   36.560,  140.405],
+    ["M9",   36.560,  144.405],
+    ["M9",  101.360,  132.405],
+    ["M9",  101.360,  136.405],
+    ["M9",  101.360,  140.405],
+    ["M9",  101.360,  144.405],
+    ["M9",   90.560,  132.405],
+    ["M9",   90.560,  136.405],
+    ["M9",   90.560,  140.405],
+    ["M9",   90.560,  144.405],
+    ["M9",  143.158,  134.268],
+    ["M9",  143.158,  136.405],
+    ["M9",  143.158,  140.405],
+    ["M9",  143.158,  144.405],
+    ["M9",  187.760,  132.405],
+    ["M9",  187.760,  136.405],
+    ["M9",  187.760,  140.405],
+    ["M9",  187.760,  144.405],
+    ["M9",   47.360,  182.405],
+    ["M9",   47.360,  186.405],
+    ["M9",   47.360,  190.405],
+    ["M9",   47.360,  194.405],
+    ["M9",   36.560,  182.405],
+    ["M9",   36.560,  186.405],
+    ["M9",   36.560,  190.405],
+    ["M9",   36.560,  194.405],
+    ["M9",  101.360,  182.405],
+    ["M9",  101.360,  186.405],
+    ["M9",  101.360,  190.405],
+    ["M9",  101.360,  194.405],
+    ["M9",   90.560,  182.405],
+    ["M9",   90.560,  186.405],
+    ["M9",   90.560,  190.405],
+    ["M9",   90.560,  194.405],
+    ["M9",  144.560,  182.405],
+    ["M9",  144.560,  186.405],
+    ["M9",  144.560,  190.405],
+    ["M9",  144.560,  194.405],
+    ["M9",  198.560,  182.405],
+    ["M9",  198.560,  186.405],
+    ["M9",  198.560,  190.405],
+    ["M9",  198.560,  194.405],
+    ["M9",  187.760,  182.405],
+    ["M9",  187.760,  186.405],
+    ["M9",  187.760,  190.405],
+    ["M9",  187.760,  194.405],
+    ["M9",   50.658,  232.405],
+    ["M9",   50.658,  236.405],
+    ["M9",   50.658,  240.405],
+    ["M9",   50.658,  242.212],
+    ["M9",   36.560,  232.405],
+    ["M9",   36.560,  236.405],
+    ["M9",   36.560,  240.405],
+    ["M9",   36.560,  244.405],
+    ["M9",  101.360,  232.405],
+    ["M9",  101.360,  236.405],
+    ["M9",  101.360,  240.405],
+    ["M9",  101.360,  244.405],
+    ["M9",   90.560,  232.405],
+    ["M9",   90.560,  236.405],
+    ["M9",   90.560,  240.405],
+    ["M9",   90.560,  244.405],
+    ["M9",  153.958,  232.405],
+    ["M9",  153.958,  236.405],
+    ["M9",  153.958,  240.405],
+    ["M9",  153.958,  242.212],
+    ["M9",  187.760,  232.405],
+    ["M9",  187.760,  236.405],
+    ["M9",  187.760,  240.405],
+    ["M9",  187.760,  244.405],
+    ["M9",   50.658,  282.405],
+    ["M9",   50.658,  286.405],
+    ["M9",   50.658,  289.972],
+    ["M9",   36.560,  282.405],
+    ["M9",   36.560,  286.405],
+    ["M9",   36.560,  290.405],
+    ["M9",   36.560,  294.405],
+    ["M9",  101.360,  282.405],
+    ["M9",  101.360,  286.405],
+    ["M9",  101.360,  290.405],
+    ["M9",  101.360,  294.405],
+    ["M9",   90.560,  282.405],
+    ["M9",   90.560,  286.405],
+    ["M9",   90.560,  290.405],
+    ["M9",   90.560,  294.405],
+    ["M9",  153.958,  282.405],
+    ["M9",  153.958,  286.405],
+    ["M9",  153.958,  289.972],
+    ["M9",  187.760,  282.405],
+    ["M9",  187.760,  286.405],
+    ["M9",  187.760,  290.405],
+    ["M9",  187.760,  294.405],
+    ["M9",   50.658,  332.405],
+    ["M9",   50.658,  336.405],
+    ["M9",   50.658,  340.405],
+    ["M9",   50.658,  344.405],
+    ["M9",   36.560,  332.405],
+    ["M9",   36.560,  336.405],
+    ["M9",   36.560,  340.405],
+    ["M9",   36.560,  344.405],
+    ["M9",  101.360,  332.405],
+    ["M9",  101.360,  336.405],
+    ["M9",  101.360,  340.405],
+    ["M9",  101.360,  344.405],
+    ["M9",   90.560,  332.405],
+    ["M9",   90.560,  336.405],
+    ["M9",   90.560,  340.405],
+    ["M9",   90.560,  344.405],
+    ["M9",  153.958,  332.405],
+    ["M9",  153.958,  336.405],
+    ["M9",  153.958,  340.405],
+    ["M9",  153.958,  344.405],
+    ["M9",  187.760,  332.405],
+    ["M9",  187.760,  336.405],
+    ["M9",  187.760,  340.405],
+    ["M9",  187.760,  344.405],
 ]

@@ -14,7 +14,12 @@ design  = "design.json"
 # The layout's folder is a variable, so that a run can judge a database built
 # in another folder (-D layout=FOLDER).
 [vars]
-layout = "build/flow"
+layout       = "build/flow"
+power_run    = "test=workload"
+power_mode   = "func"
+power_from   = "workload_start_ns"
+power_to     = "workload_end_ns"
+power_corner = "TT"
 
 [files]
 synth = "build/flow/1_synth.v"
@@ -123,12 +128,17 @@ reason = "The flow swaps in scan flops and stitches 16 chains after global place
 # -----------------------------------------------------------------------------
 
 # The workload run streams a key every cycle and prints its own window. The
-# feed points, one set per bump pad, are in the included sources file.
+# run, mode, window and corner are variables, so that IR in mbist with every
+# macro active, and at SS, are runs of their own:
+#   -D power_run=test=mbist -D power_mode=mbist
+#   -D power_from=mbist_window_start_ns -D power_to=mbist_window_end_ns
+# The feed points, one set per bump pad, are in the included sources file.
 [power]
-workload = "test=workload"
-mode     = "func"
-from_ns  = "workload_start_ns"
-to_ns    = "workload_end_ns"
+workload = "$power_run"
+mode     = "$power_mode"
+from_ns  = "$power_from"
+to_ns    = "$power_to"
+corner   = "$power_corner"
 
 # Liberty gives each SRAM about 2.8 mW at 1 GHz (1.345 pJ a clock edge and
 # 0.13 mW leakage). The 64x256 and 2048x39 estimates of the specification

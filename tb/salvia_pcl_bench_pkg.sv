@@ -1890,6 +1890,10 @@ package salvia_pcl_bench_pkg;
       register_read(REGISTER_MBIST_CYCLES, cycles);
       $display("FIGURE mbist_cycles %0d", cycles);
       $display("FIGURE mbist_command_cycles %0d", measured);
+
+      // Power window, 2 us inside the run with every collar on the engine
+      $display("FIGURE mbist_window_start_ns %0d", int'(start) + 1000 * int'(clk_period));
+      $display("FIGURE mbist_window_end_ns %0d", int'(start) + 3000 * int'(clk_period));
       if (measured > 25000) begin
         error($sformatf("MBIST took %0d clk cycles from COMMAND to busy low, the specification's limit is 25,000",
                         measured));
