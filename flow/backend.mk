@@ -34,8 +34,10 @@ export SCAN_ENABLE_LEAF_BUFFER   := BUFx4f_ASAP7_75t_L
 export CLOCK_VT                  := L
 export CTS_CLUSTER_SIZE          := 16
 export CTS_CLUSTER_DIAMETER      := 40
-export SRAM_ADVANCE_TARGET       := 100
+export SRAM_ADVANCE_TARGET       := 120
 export SRAM_ADVANCE_WINDOW       := 30 175
+export SRAM_DELAY_CELL           := BUFx2_ASAP7_75t_L
+export SRAM_DELAY_PS             := 35
 export SETUP_MARGIN              := 10
 export HOLD_MARGIN               := 15
 
@@ -47,6 +49,8 @@ export FILL_CELLS                := $(foreach v,R L,FILLERxp5_ASAP7_75t_$(v) FIL
                                       DECAPx1_ASAP7_75t_$(v) DECAPx2_ASAP7_75t_$(v) DECAPx4_ASAP7_75t_$(v) \
                                       DECAPx6_ASAP7_75t_$(v) DECAPx10_ASAP7_75t_$(v))
 export ROUTE_ADJUSTMENTS         := M2 0.25 M3 0.25 M4 0.25 M5 0.10 M6 0.10 M7 0.10
+export ROUTE_SLEW_MARGIN         := 20
+export ROUTE_CAP_MARGIN          := 20
 export CONGESTION_ITERATIONS     := 30
 export DETAIL_ROUTE_ITERATIONS   := 64
 
@@ -55,8 +59,9 @@ export DETAIL_ROUTE_ITERATIONS   := 64
 # -----------------------------------------------------------------------------
 
 CTS_SETTINGS    = $(CLOCK_VT) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(SRAM_ADVANCE_TARGET) \
-                  $(SRAM_ADVANCE_WINDOW) $(SETUP_MARGIN) $(HOLD_MARGIN) $(PLACE_DONT_USE)
-ROUTE_SETTINGS  = $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTE_ADJUSTMENTS) $(CONGESTION_ITERATIONS) \
+                  $(SRAM_ADVANCE_WINDOW) $(SRAM_DELAY_CELL) $(SRAM_DELAY_PS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(PLACE_DONT_USE)
+ROUTE_SETTINGS  = $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTE_ADJUSTMENTS) $(ROUTE_SLEW_MARGIN) $(ROUTE_CAP_MARGIN) \
+                  $(CONGESTION_ITERATIONS) \
                   $(FILL_CELLS) $(DETAIL_ROUTE_ITERATIONS)
 BACKEND_TCL     = flow/corners.tcl flow/reports.tcl
 
@@ -94,9 +99,10 @@ views:  $(BUILD_DIR)/final/salvia_pcl_slow.lib $(BUILD_DIR)/final/salvia_pcl_fas
 
 $(BUILD_DIR)/4_cts.odb: $(STAMP)/cts.sha
 	@mkdir -p $(LOG)
-	CTS_STEP=tree   $(OPENROAD) -log $(LOG)/4_1_cts_tree.log flow/cts.tcl
-	CTS_STEP=sram   $(OPENROAD) -log $(LOG)/4_2_sram_clock.log flow/cts.tcl
-	CTS_STEP=repair $(OPENROAD) -log $(LOG)/4_3_cts_repair.log flow/cts.tcl
+	CTS_STEP=tree    $(OPENROAD) -log $(LOG)/4_1_cts_tree.log flow/cts.tcl
+	CTS_STEP=sram    $(OPENROAD) -log $(LOG)/4_2_sram_clock.log flow/cts.tcl
+	CTS_STEP=advance $(OPENROAD) -log $(LOG)/4_3_sram_advance.log flow/cts.tcl
+	CTS_STEP=repair  $(OPENROAD) -log $(LOG)/4_4_cts_repair.log flow/cts.tcl
 
 # -----------------------------------------------------------------------------
 # 5 Routing

@@ -47,18 +47,65 @@ if {$step eq "tree"} {
 }
 
 # -----------------------------------------------------------------------------
-# SRAM clock buffers
+# SRAM clock branch
 # -----------------------------------------------------------------------------
 
-# The macros are hung on the tree in a session of their own, by OpenDB edits:
-# insert_buffer on the built tree, or any edit in the session that built it,
-# stops the parasitics estimate (EST-0104).
+# The macros get a tree of their own, rooted beside the clk port, above
+# every branch of the register tree, and built in a session after the
+# register tree's, so that no register tree net
+# carries their wires. Macros hung on taps of the register tree (run 08)
+# put up to 150 um of wire on its upper nets, which made every register
+# 75 ps later and widened their spread from 74 to 180 ps.
 if {$step eq "sram"} {
     load_stage 4_1_cts_tree.odb $::env(FLOW_SDC)
     set block [ord::get_db_block]
+    set_dont_use $::env(PLACE_DONT_USE)
+    set vt $::env(CLOCK_VT)
+
+    set port      [$block findBTerm clk]
+    set clock_net [$port getNet]
+    set box    [[lindex [$port getBPins] 0] getBBox]
+    set master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$vt]
+    set root   [odb::dbInst_create $block $master sram_clock_root]
+    set net    [odb::dbNet_create $block sram_clock]
+    $net setSigType CLOCK
+    $root setLocation [$box xMin] [$box yMin]
+    $root setPlacementStatus PLACED
+    [$root findITerm A] connect $clock_net
+    [$root findITerm Y] connect $net
+    foreach inst [sram_macros] {
+        [$inst findITerm clk] connect $net
+    }
+
+    # The tree builder crashes placing dummy loads on this branch
+    # (TritonCTS::placeDummyCell), so it balances without them.
+    clock_tree_synthesis \
+        -clk_nets  sram_clock \
+        -dont_use_dummy_load \
+        -root_buf  BUFx16f_ASAP7_75t_$vt \
+        -buf_list  [list BUFx8_ASAP7_75t_$vt BUFx12_ASAP7_75t_$vt BUFx16f_ASAP7_75t_$vt] \
+        -repair_clock_nets
+
+    write_stage 4_2_sram_clock.odb
+    exit
+}
+
+# -----------------------------------------------------------------------------
+# SRAM clock advance
+# -----------------------------------------------------------------------------
+
+# The branch arrives earlier than the target at every macro. Each macro gets
+# a chain of delay buffers in front of its clock pin, sized to bring its
+# advance over its capture registers to the target. The chain is an OpenDB
+# edit, so it is made in a session of its own (an edit in the session that
+# built a tree stops the parasitics estimate, EST-0104).
+if {$step eq "advance"} {
+    load_stage 4_2_sram_clock.odb $::env(FLOW_SDC)
+    set block [ord::get_db_block]
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
-    report_worst_slack -max
+    set vt $::env(CLOCK_VT)
+    set delay_master [[ord::get_db] findMaster $::env(SRAM_DELAY_CELL)]
 
     set macro_clocks  [dict create]
     set launch_clocks [dict create]
@@ -66,126 +113,86 @@ if {$step eq "sram"} {
         dict set macro_clocks  [$inst getName] [macro_registers $inst capture]
         dict set launch_clocks [$inst getName] [macro_registers $inst launch]
     }
-    set vt $::env(CLOCK_VT)
-    set clock_net [[$block findBTerm clk] getNet]
 
-    # Taps are the tree's buffers that reach the clk port through buffers
-    # only, so that no macro hangs behind a clock gate or the test clock mux.
-    proc ungated {net} {
-        if {[llength [$net getBTerms]]} {
-            return [expr {[[lindex [$net getBTerms] 0] getName] eq "clk"}]
-        }
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-                if {![string match BUF* [[$driver getMaster] getName]]} {
-                    return 0
-                }
-                return [ungated [[$driver findITerm A] getNet]]
-            }
-        }
-        return 0
-    }
-
-    set taps {}
-    foreach inst [$block getInsts] {
-        if {[string match clkbuf* [$inst getName]] && [ungated [[$inst findITerm A] getNet]]} {
-            set iterm [$inst findITerm Y]
-            if {[$iterm getNet] ne "NULL"} {
-                lappend taps [list $iterm "[$inst getName]/Y"]
-            }
-        }
-    }
-    puts "cts: [llength $taps] ungated clock tree taps"
-
-    # Each macro gets a buffer of its own beside its clock pin, so that the
-    # wire back to the chosen tap carries a buffer's input and not the macro's
-    # 25 fF pin.
-    set master  [[ord::get_db] findMaster BUFx8_ASAP7_75t_$vt]
-    set gap     [ord::microns_to_dbu 3.0]
-    set index   0
-    set buffers [dict create]
+    # Chain of delay buffers
+    set sources [dict create]
+    set chains  [dict create]
     foreach inst [sram_macros] {
+        dict set sources [$inst getName] [[$inst findITerm clk] getNet]
+        dict set chains  [$inst getName] {}
+    }
+    proc set_chain {inst length} {
+        upvar 1 sources sources chains chains block block delay_master delay_master
+        set name [$inst getName]
+        foreach cell [dict get $chains $name] {
+            set output [[$cell findITerm Y] getNet]
+            odb::dbInst_destroy $cell
+            odb::dbNet_destroy $output
+        }
         set pin [$inst findITerm clk]
+        $pin disconnect
         lassign [$pin getAvgXY] found x y
-        set box [$inst getBBox]
-        set x [expr {abs($x - [$box xMin]) < abs($x - [$box xMax]) ? [$box xMin] - $gap : [$box xMax] + $gap}]
-        set buffer [odb::dbInst_create $block $master sram_clock_$index]
-        set net    [odb::dbNet_create $block sram_clock_net_$index]
-        $net setSigType CLOCK
-        $buffer setLocation [expr {$x - [$master getWidth] / 2}] $y
-        $buffer setPlacementStatus PLACED
-        [$buffer findITerm A] connect $clock_net
-        [$buffer findITerm Y] connect $net
+        set net   [dict get $sources $name]
+        set cells {}
+        for {set stage 0} {$stage < $length} {incr stage} {
+            set base [string map {. _ [ _ ] _ \\ {}} $name]
+            set cell [odb::dbInst_create $block $delay_master sram_delay_${base}_$stage]
+            set next [odb::dbNet_create $block sram_delay_net_${base}_$stage]
+            $next setSigType CLOCK
+            $cell setLocation [expr {$x - [$delay_master getWidth] * ($stage + 1)}] $y
+            $cell setPlacementStatus PLACED
+            [$cell findITerm A] connect $net
+            [$cell findITerm Y] connect $next
+            lappend cells $cell
+            set net $next
+        }
         $pin connect $net
-        dict set buffers [$inst getName] [$buffer findITerm A]
-        incr index
+        dict set chains $name $cells
     }
 
-    # The tap is the tree net whose arrival, plus the wire to the buffer
-    # (Elmore on M5, 1.7 fs per um squared) and the buffer, lies the target
-    # ahead of the capture registers' mean. The buffer's delay is only known
-    # once it drives the macro, so each macro whose advance lies outside the
-    # middle of the window is moved again with its target corrected.
+    # Sizing passes
+    # Each pass measures every macro's advance at both corners and resizes
+    # the chains from the measured delay of one stage. A macro is sized again
+    # while its advance is under 45 ps at the fast corner or over 160 ps at
+    # the slow one, since the advance at FF is about half that at SS.
     lassign $::env(SRAM_ADVANCE_WINDOW) advance_low advance_high
-    set targets [dict create]
+    set stage_delay $::env(SRAM_DELAY_PS)
+    set lengths [dict create]
     set retry [sram_macros]
-    foreach inst $retry {
-        dict set targets [$inst getName] [expr {$::env(SRAM_ADVANCE_TARGET) + 20.0}]
-    }
     for {set pass 1} {$pass <= 4 && [llength $retry]} {incr pass} {
-        set tap_arrivals {}
-        foreach tap $taps {
-            lappend tap_arrivals [arrival [lindex $tap 1] slow]
-        }
         foreach inst $retry {
-            set name  [$inst getName]
-            set input [dict get $buffers $name]
+            set name [$inst getName]
             lassign [register_spread [dict get $macro_clocks $name] slow] mean
-            lassign [$input getAvgXY] found x y
-            set best {}
-            set best_cost 1e9
-            foreach tap $taps tap_arrival $tap_arrivals {
-                if {$tap_arrival eq {}} {
-                    continue
-                }
-                set iterm [lindex $tap 0]
-                lassign [$iterm getAvgXY] found tap_x tap_y
-                set distance [ord::dbu_to_microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]
-                set wire [expr {1.7e-3 * $distance * $distance}]
-                set cost [expr {abs($mean - $tap_arrival - $wire - [dict get $targets $name]) + 0.05 * $distance}]
-                if {$cost < $best_cost} {
-                    set best_cost $cost
-                    set best $iterm
-                }
-            }
-            $input disconnect
-            $input connect [$best getNet]
+            set clock [macro_arrival $inst slow]
+            set extra [expr {$mean - $clock - $::env(SRAM_ADVANCE_TARGET)}]
+            set length [expr {max(0, [llength [dict get $chains $name]] + round($extra / $stage_delay))}]
+            set_chain $inst $length
         }
         estimate_parasitics -placement
 
-        set moved $retry
         set retry {}
-        foreach inst $moved {
+        foreach inst [sram_macros] {
             set name [$inst getName]
             lassign [register_spread [dict get $macro_clocks $name] slow] mean low high
-            set clock [macro_arrival $inst slow]
-            if {$clock eq {} || $mean eq {}} {
+            lassign [register_spread [dict get $macro_clocks $name] fast] fast_mean
+            set clock      [macro_arrival $inst slow]
+            set fast_clock [macro_arrival $inst fast]
+            if {$clock eq {} || $mean eq {} || $fast_clock eq {} || $fast_mean eq {}} {
                 error "cts: no clk arrival at $name or its capture registers"
             }
-            set advance [expr {$mean - $clock}]
-            puts [format "cts: pass %d %-50s advance %6.1f ps, capture registers %6.1f to %6.1f ps" \
-                      $pass [string map {\\ {}} $name] $advance [expr {$low - $clock}] [expr {$high - $clock}]]
-            if {$advance < $advance_low + 20 || $advance > $advance_high - 40} {
-                set error [expr {$::env(SRAM_ADVANCE_TARGET) - $advance}]
-                dict set targets $name [expr {[dict get $targets $name] + $error}]
+            set advance      [expr {$mean - $clock}]
+            set fast_advance [expr {$fast_mean - $fast_clock}]
+            puts [format "cts: pass %d %-50s chain %2d, advance %6.1f ps (fast %6.1f), capture registers %6.1f to %6.1f ps" \
+                      $pass [string map {\\ {}} $name] [llength [dict get $chains $name]] $advance $fast_advance \
+                      [expr {$low - $clock}] [expr {$high - $clock}]]
+            if {$fast_advance < $advance_low + 15 || $advance > $advance_high - 15} {
                 lappend retry $inst
             }
         }
     }
 
-    report_sram_advance $::env(BUILD_DIR)/reports/4_2_sram_clock.txt $macro_clocks $launch_clocks
-    write_stage 4_2_sram_clock.odb
+    report_sram_advance $::env(BUILD_DIR)/reports/4_3_sram_advance.txt $macro_clocks $launch_clocks
+    write_stage 4_3_sram_advance.odb
     exit
 }
 
@@ -196,7 +203,7 @@ if {$step eq "sram"} {
 # Port budgets follow the tree, so the SDC is read with the tree built:
 # at_mean_arrival then gives a reference pin in place of the bare clock.
 set ::clock_tree_built 1
-load_stage 4_2_sram_clock.odb $::env(FLOW_SDC)
+load_stage 4_3_sram_advance.odb $::env(FLOW_SDC) {estimate_parasitics -placement}
 set_propagated_clock [all_clocks]
 set_dont_use $::env(PLACE_DONT_USE)
 estimate_parasitics -placement

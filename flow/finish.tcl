@@ -61,11 +61,12 @@ if {$step eq "mode"} {
     source flow/corners.tcl
     source flow/reports.tcl
     set mode $::env(MODE)
-    load_stage 6_final.odb constraints/$mode.sdc
-    set_propagated_clock [all_clocks]
-    foreach corner {slow fast} {
-        read_spef -corner $corner $build/final/salvia_pcl_$corner.spef
+    load_stage 6_final.odb constraints/$mode.sdc {
+        foreach corner {slow fast} {
+            read_spef -corner $corner $::env(BUILD_DIR)/final/salvia_pcl_$corner.spef
+        }
     }
+    set_propagated_clock [all_clocks]
     write_sdc -no_timestamp $build/final/salvia_pcl_$mode.sdc
 
     set file [open $build/reports/6_timing_$mode.txt w]
@@ -105,6 +106,7 @@ if {$step eq "views"} {
         read_liberty $lib
     }
     read_db $build/6_final.odb
+    read_spef $build/final/salvia_pcl_$corner.spef
 
     rename set_driving_cell set_driving_cell_kept
     proc set_driving_cell {args} {}
@@ -113,7 +115,6 @@ if {$step eq "views"} {
     rename set_driving_cell_kept set_driving_cell
 
     set_propagated_clock [all_clocks]
-    read_spef $build/final/salvia_pcl_$corner.spef
     write_timing_model -library_name salvia_pcl_$corner -cell_name salvia_pcl \
         $build/final/salvia_pcl_$corner.lib
     if {$corner eq "slow"} {

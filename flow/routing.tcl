@@ -17,7 +17,7 @@ set ::clock_tree_built 1
 # -----------------------------------------------------------------------------
 
 if {$step eq "global"} {
-    load_stage 4_cts.odb $::env(FLOW_SDC)
+    load_stage 4_cts.odb $::env(FLOW_SDC) {estimate_parasitics -placement}
     set_propagated_clock [all_clocks]
     set_dont_use $::env(PLACE_DONT_USE)
     # The bank channels' macro pins crowd M4 to M6 at their mouths. With the
@@ -43,7 +43,9 @@ if {$step eq "global"} {
     # Repair on global route parasitics
     estimate_parasitics -global_routing
     report_stage_timing 5_1_global_route_before_repair
-    repair_design
+    # The global route's estimate missed 130 slew violations that sign-off
+    # found on the routed layout (run 08), so design repair keeps a margin.
+    repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
     repair_timing -hold  -hold_margin  $::env(HOLD_MARGIN) -max_buffer_percent 40
 
