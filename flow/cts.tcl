@@ -153,8 +153,9 @@ if {$step eq "advance"} {
     # Sizing passes
     # Each pass measures every macro's advance at both corners and resizes
     # the chains from the measured delay of one stage. A macro is sized again
-    # while its advance is under 45 ps at the fast corner or over 160 ps at
-    # the slow one, since the advance at FF is about half that at SS.
+    # while its advance is under 55 ps at the fast corner or over 160 ps at
+    # the slow one, since the advance at FF is about half that at SS and
+    # legalization after timing repair took up to 17 ps from it.
     lassign $::env(SRAM_ADVANCE_WINDOW) advance_low advance_high
     set stage_delay $::env(SRAM_DELAY_PS)
     set lengths [dict create]
@@ -185,7 +186,7 @@ if {$step eq "advance"} {
             puts [format "cts: pass %d %-50s chain %2d, advance %6.1f ps (fast %6.1f), capture registers %6.1f to %6.1f ps" \
                       $pass [string map {\\ {}} $name] [llength [dict get $chains $name]] $advance $fast_advance \
                       [expr {$low - $clock}] [expr {$high - $clock}]]
-            if {$fast_advance < $advance_low + 15 || $advance > $advance_high - 15} {
+            if {$fast_advance < $advance_low + 25 || $advance > $advance_high - 15} {
                 lappend retry $inst
             }
         }
