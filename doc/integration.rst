@@ -47,9 +47,13 @@ low for at least 80 ns.
 VDD and VSS are fed from the chip's M9 straps over the block. The block's
 static drop was analysed with the chip's bumps assumed on a 50 um pitch for
 each rail and each bump's current spread over feed points under its 16 um
-pad. A chip grid that feeds the block more sparsely must repeat the analysis,
-because the north bank array draws about twice the block's mean power
-density. Each SRAM macro is counted at the higher of its specification
+pad. The two rails' lattices interleave diagonally, and the combined array
+is centred on the block with VDD at its lower left position. A chip grid
+that feeds the block more sparsely, or shifts the VSS lattice so that the
+north-east corner of the bank array lies more than about 40 um from a VSS
+bump, must repeat the analysis, because the bank array draws about twice the
+block's mean power density. With the VSS lattice starting 50 um in from the
+lower left corner the VSS drop was 4.35%, over the 3% limit. Each SRAM macro is counted at the higher of its specification
 estimate (5 mW for 64x256, 3 mW for 2048x39, 1.5 mW for 256x34 at 1 GHz) and
 its Liberty power. These figures rest on the abstract SRAM models and are
 estimates.
