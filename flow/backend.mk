@@ -55,6 +55,18 @@ export CONGESTION_ITERATIONS     := 30
 export DETAIL_ROUTE_ITERATIONS   := 64
 
 # -----------------------------------------------------------------------------
+# 5.3 Post-route repair
+# -----------------------------------------------------------------------------
+
+# Each repair session times one corner in one mode, as sign-off does. The
+# hold margin is small because only the key_* input paths fail in sign-off.
+export ECO_SETUP_MODE            := func
+export ECO_HOLD_MODES            := capture shift func mbist
+export ECO_SLEW_MARGIN           := 5
+export ECO_SETUP_MARGIN          := 10
+export ECO_HOLD_MARGIN           := 5
+
+# -----------------------------------------------------------------------------
 # Stamps
 # -----------------------------------------------------------------------------
 
@@ -63,6 +75,8 @@ CTS_SETTINGS    = $(CLOCK_VT) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(SRAM
 ROUTE_SETTINGS  = $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTE_ADJUSTMENTS) $(ROUTE_SLEW_MARGIN) $(ROUTE_CAP_MARGIN) \
                   $(CONGESTION_ITERATIONS) \
                   $(FILL_CELLS) $(DETAIL_ROUTE_ITERATIONS)
+ECO_SETTINGS    = $(ECO_SETUP_MODE) $(ECO_HOLD_MODES) $(ECO_SLEW_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) \
+                  $(PLACE_DONT_USE) $(ROUTE_SETTINGS)
 BACKEND_TCL     = flow/corners.tcl flow/reports.tcl
 
 $(STAMP)/scan_stitch.sha: FORCE $(BUILD_DIR)/3_2_global_place.odb flow/scan_stitch.py $(RTL_FILES)
@@ -75,7 +89,10 @@ $(STAMP)/cts.sha: FORCE $(BUILD_DIR)/3_place.odb flow/cts.tcl flow/sram_clock.tc
 $(STAMP)/route.sha: FORCE $(BUILD_DIR)/4_cts.odb flow/routing.tcl $(BACKEND_TCL) $(SDC_FILES)
 	$(call stamp,$(ROUTE_SETTINGS) $(SETUP_MARGIN) $(HOLD_MARGIN))
 
-$(STAMP)/finish.sha: FORCE $(BUILD_DIR)/5_route.odb flow/finish.tcl $(BACKEND_TCL) $(SDC_FILES)
+$(STAMP)/eco.sha: FORCE $(BUILD_DIR)/5_route.odb flow/eco.tcl $(BACKEND_TCL) $(SDC_FILES)
+	$(call stamp,$(ECO_SETTINGS))
+
+$(STAMP)/finish.sha: FORCE $(BUILD_DIR)/5_eco.odb flow/finish.tcl $(BACKEND_TCL) $(SDC_FILES)
 	$(call stamp,)
 
 # -----------------------------------------------------------------------------
@@ -90,10 +107,11 @@ $(BUILD_DIR)/3_3_scan_stitch.odb: $(STAMP)/scan_stitch.sha
 # 4 Clock tree and repair
 # -----------------------------------------------------------------------------
 
-.PHONY: cts route finish views signoff scan-sim reset-sim
+.PHONY: cts route eco finish views signoff scan-sim reset-sim final-checks
 
 cts:    $(BUILD_DIR)/4_cts.odb
 route:  $(BUILD_DIR)/5_route.odb
+eco:    $(BUILD_DIR)/5_eco.odb
 finish: $(BUILD_DIR)/6_final.gds $(foreach m,func mbist shift capture,$(BUILD_DIR)/final/salvia_pcl_$(m).sdc)
 views:  $(BUILD_DIR)/final/salvia_pcl_slow.lib $(BUILD_DIR)/final/salvia_pcl_fast.lib
 
@@ -112,6 +130,19 @@ $(BUILD_DIR)/5_route.odb: $(STAMP)/route.sha
 	@mkdir -p $(LOG)
 	ROUTE_STEP=global $(OPENROAD) -log $(LOG)/5_1_global_route.log flow/routing.tcl
 	ROUTE_STEP=detail $(OPENROAD) -log $(LOG)/5_2_detail_route.log flow/routing.tcl
+
+# -----------------------------------------------------------------------------
+# 5.3 Post-route repair and incremental route
+# -----------------------------------------------------------------------------
+
+$(BUILD_DIR)/5_eco.odb: $(STAMP)/eco.sha
+	@mkdir -p $(LOG)
+	ECO_STEP=extract $(OPENROAD) -log $(LOG)/5_3_0_eco_extract.log flow/eco.tcl
+	ECO_STEP=setup ECO_MODE=$(ECO_SETUP_MODE) $(OPENROAD) -log $(LOG)/5_3_1_eco_setup.log flow/eco.tcl
+	for mode in $(ECO_HOLD_MODES); do \
+	    ECO_STEP=hold ECO_MODE=$$mode $(OPENROAD) -log $(LOG)/5_3_2_eco_hold_$$mode.log flow/eco.tcl || exit 1; \
+	done
+	ECO_STEP=route $(OPENROAD) -log $(LOG)/5_3_3_eco_route.log flow/eco.tcl
 
 # -----------------------------------------------------------------------------
 # 6 Final database, GDS and hand-off views
@@ -151,12 +182,26 @@ scan-sim: $(BUILD_DIR)/6_final.odb
 reset-sim:
 	python3 scripts/reset_x_sim.py --work build/reset_sim
 
-# A clean rebuild to GDS, then the sign-off command and the project's own
-# simulations; the command's verdict is kept even when a script fails.
+# The layout to GDS, then the sign-off command and the project's own checks.
+# A clean checkout builds every stage; in a work tree the content stamps
+# rerun only the stages whose inputs changed. IR in mbist is a limit of its
+# own; the drop at SS is recorded only. The command's verdict is kept even
+# when a later step fails.
+MBIST_POWER := -D power_run=test=mbist -D power_mode=mbist \
+               -D power_from=mbist_window_start_ns -D power_to=mbist_window_end_ns
+FINAL       := $(BUILD_DIR)/6_final.odb
+
+final-checks: $(FINAL)
+	$(OPENROAD_PY) scripts/check_floorplan.py $(FINAL)
+	$(OPENROAD_PY) scripts/check_vt.py $(FINAL)
+	$(OPENROAD_PY) scripts/check_scan.py $(FINAL)
+	python3 scripts/check_clock.py $(FINAL) --spef build/signoff_full/parasitics --work build/checks/clock
+
 signoff:
-	$(MAKE) clean-flow
 	$(MAKE) finish views
 	signoff run signoff/salvia_pcl.toml --out build/signoff_full; \
 	status=$$?; \
-	$(MAKE) scan-sim reset-sim || status=1; \
+	signoff run signoff/salvia_pcl.toml --only power,ir $(MBIST_POWER) --out build/signoff_ir_mbist || status=1; \
+	signoff run signoff/salvia_pcl.toml --only power,ir -D power_corner=SS --out build/signoff_ir_ss; \
+	$(MAKE) -k scan-sim reset-sim final-checks || status=1; \
 	exit $$status

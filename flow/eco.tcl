@@ -1,0 +1,377 @@
+# =============================================================================
+# eco.tcl
+# Post-route repair by corner, incremental reroute
+# =============================================================================
+
+source flow/reports.tcl
+
+set step   $::env(ECO_STEP)
+set build  $::env(BUILD_DIR)
+set report $build/reports
+set rules  $::env(PLATFORM_DIR)/rcx_patterns.rules
+set spef   $build/5_3_eco_routed.spef
+file mkdir $report
+
+set ::clock_tree_built 1
+
+# -----------------------------------------------------------------------------
+# Parasitics of the routed database
+# -----------------------------------------------------------------------------
+
+# extract_parasitics rewrites the wires of nearly every net (72,271 of 72,438
+# on the development database) and drops the router's patches. A detailed
+# route over such wires starts from about a million violations, so the
+# routed database is extracted in a session of its own and never written.
+if {$step eq "extract"} {
+    read_db $build/5_route.odb
+    extract_parasitics -ext_model_file $rules
+    write_spef $spef
+    exit
+}
+
+# -----------------------------------------------------------------------------
+# Netlist and placement snapshots
+# -----------------------------------------------------------------------------
+
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+
+# The threshold-voltage variants of a cell share one layout, so a swap
+# between them leaves the routed wires valid.
+proc master_shape {master} {
+    global shapes
+    set name [$master getName]
+    if {![info exists shapes($name)]} {
+        set shape [list [$master getWidth] [$master getHeight]]
+        foreach mterm [$master getMTerms] {
+            foreach mpin [$mterm getMPins] {
+                foreach box [$mpin getGeometry] {
+                    lappend shape [$mterm getName] [[$box getTechLayer] getName] \
+                        [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+                }
+            }
+        }
+        foreach box [$master getObstructions] {
+            lappend shape [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }
+        set shapes($name) $shape
+    }
+    return $shapes($name)
+}
+
+proc cell_state {inst} {
+    return [list [master_shape [$inst getMaster]] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+proc snapshot {} {
+    global cells_before nets_before
+    set cells_before [dict create]
+    set nets_before  [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set cells_before [$inst getName] [cell_state $inst]
+    }
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial]} {
+            dict set nets_before [$net getName] [net_pins $net]
+        }
+    }
+}
+
+proc changed_cells {} {
+    global cells_before
+    set changed [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_state $inst]} {
+            dict set changed $name 1
+        }
+    }
+    return $changed
+}
+
+# -----------------------------------------------------------------------------
+# Legalization and wires of the edited nets
+# -----------------------------------------------------------------------------
+
+# Every cell whose footprint the repair left alone is locked, so that the
+# legalizer moves only new and resized cells and the wires of the rest stay
+# valid. The incremental global route gives the moved cells' nets guides.
+proc legalize {} {
+    global cells_before
+    set block [ord::get_db_block]
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $cells_before $name] && [$inst getPlacementStatus] eq "PLACED"
+            && [lindex [dict get $cells_before $name] 0 0] == [[$inst getMaster] getWidth]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    global_route -start_incremental
+    set_placement_padding -global -left 1 -right 1
+    detailed_placement
+    global_route -end_incremental
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+}
+
+proc destroy_wire {net} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        return 1
+    }
+    return 0
+}
+
+# A net loses its wire when its pins changed or when one of its cells moved
+# or took another layout; the detailed route reroutes exactly those nets.
+# The resizer and the incremental global route already drop the wires of
+# the nets they touch, so this only catches what they leave behind.
+proc destroy_edited_wires {} {
+    global nets_before
+    set changed [changed_cells]
+    set destroyed 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set name [$net getName]
+        set stale [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
+        foreach iterm [$net getITerms] {
+            if {$stale} {
+                break
+            }
+            set stale [dict exists $changed [[$iterm getInst] getName]]
+        }
+        if {$stale} {
+            incr destroyed [destroy_wire $net]
+        }
+    }
+    return [list [dict size $changed] $destroyed]
+}
+
+# -----------------------------------------------------------------------------
+# Repair sessions
+# -----------------------------------------------------------------------------
+
+# Each repair session sees one corner and one mode, as sign-off times them;
+# with both corners loaded the key_* hold paths came out 2 ps better than in
+# sign-off. The mode's SDC is read after the parasitics, because
+# at_mean_arrival picks the port budgets' reference pin from the loaded
+# clock nets.
+proc load_session {database corner mode} {
+    global spef
+    source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+    suppress_message STA 1140
+    suppress_message STA 1111
+    foreach lib $::env([string toupper $corner]_LIBS) {
+        read_liberty $lib
+    }
+    read_db $::env(BUILD_DIR)/$database
+
+    # Nets edited by an earlier session no longer match the routed
+    # extraction and keep only the parasitics of their remaining pins.
+    suppress_message STA 1648
+    suppress_message STA 1650
+    suppress_message STA 1651
+    read_spef $spef
+    read_sdc constraints/$mode.sdc
+    set_propagated_clock [all_clocks]
+
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+    set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+    set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+    set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+    foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    set_dont_use $::env(PLACE_DONT_USE)
+
+    # repair_design does not set the parasitics source on a routed design, and
+    # repair_timing sets it only while every net still has its wire, so after
+    # the first buffer both fell back to wire load models (EST-0027).
+    est::set_parasitics_src detailed_routing
+
+    # The resizer buffers along the global route, which a fresh session holds
+    # only once the guides are read back from the database; without them
+    # repair_design crashed in getPinGridPositions.
+    if {![grt::have_routes]} {
+        error "eco: no global route guides in $database"
+    }
+}
+
+proc report_session {stage} {
+    set file $::env(BUILD_DIR)/reports/${stage}_timing.txt
+    report_stage_timing $stage
+    report_checks -path_delay min -group_path_count 5 -digits 1 -format full_clock_expanded >> $file
+    report_check_types -max_slew -violators > $file.slew
+    set channel [open $file.slew]
+    set slews [regexp -all -line {VIOLATED} [read $channel]]
+    close $channel
+    file delete $file.slew
+    puts [format "%s: %d max transition violations" $stage $slews]
+}
+
+# Nets without wires are routed from their guides; one with neither would
+# stay open, so the stage stops.
+proc check_guides {} {
+    set unrouted 0
+    set unguided {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getWire] ne "NULL"
+            || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+            continue
+        }
+        incr unrouted
+        if {![llength [$net getGuides]]} {
+            lappend unguided [$net getName]
+        }
+    }
+    puts "eco: $unrouted nets to route, [llength $unguided] without guides"
+    if {[llength $unguided]} {
+        error "eco: nets without guides: [lrange $unguided 0 9]"
+    }
+}
+
+proc finish_session {stage} {
+    lassign [destroy_edited_wires] cells nets
+    puts "eco: $stage changed $cells cells and removed the wires of $nets nets"
+    check_guides
+    report_session ${stage}_repaired
+    write_db $::env(BUILD_DIR)/5_3_eco.odb
+}
+
+# Slow corner, functional mode
+# The fillers go first, so that new and resized cells find room next to
+# their place; the route session fills again before routing.
+if {$step eq "setup"} {
+    load_session 5_route.odb slow $::env(ECO_MODE)
+    report_session 5_3_eco_setup_before
+    remove_fillers
+    snapshot
+
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+
+    legalize
+    finish_session 5_3_eco_setup
+    exit
+}
+
+# Fast corner, one mode per session
+# Each session repairs only what its mode fails at the fast corner, mostly
+# the key_* input paths, with a small margin. The flow SDC with a 20 ps
+# margin had asked for 1,833 buffers, most on scan enable paths that no
+# sign-off mode times.
+if {$step eq "hold"} {
+    set mode $::env(ECO_MODE)
+    load_session 5_3_eco.odb fast $mode
+    report_session 5_3_eco_hold_${mode}_before
+    snapshot
+
+    set endpoints {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 100000 \
+                      -endpoint_path_count 1 -slack_max $::env(ECO_HOLD_MARGIN)] {
+        lappend endpoints [get_full_name [get_property $path endpoint]]
+    }
+    puts "eco: $mode has [llength $endpoints] hold endpoints below $::env(ECO_HOLD_MARGIN) ps"
+    if {[llength $endpoints]} {
+        repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 1
+        legalize
+    }
+    finish_session 5_3_eco_hold_$mode
+    exit
+}
+
+# -----------------------------------------------------------------------------
+# Detailed route of the edited nets
+# -----------------------------------------------------------------------------
+
+source flow/corners.tcl
+read_db $build/5_3_eco.odb
+set block [ord::get_db_block]
+
+# Fill before routing
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+check_guides
+
+# With most nets still wired the router works incrementally: iterations 0 to
+# 2 route only the nets without wires. Each of them still visits the whole
+# die, which took 28 minutes and 28 GB with 4 threads on the development
+# database.
+#
+# An ECO route can stop at DRT-1231 on a pin of an untouched net whose
+# access no longer holds next to a moved cell. That net loses its wire as
+# well and the route runs again.
+set attempts 0
+while 1 {
+    utl::teeStringBegin
+    set failed [catch {detailed_route \
+                           -output_drc            $report/5_3_eco_drc.rpt \
+                           -droute_end_iter       $::env(DETAIL_ROUTE_ITERATIONS) \
+                           -drc_report_iter_step  10 \
+                           -verbose               1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+        break
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+    if {[incr attempts] > 3 || ![llength $pins]} {
+        error $message
+    }
+    foreach {line pin} $pins {
+        set iterm [$block findITerm $pin]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            puts "eco: DRT-1231 at $pin, rerouting net [[$iterm getNet] getName]"
+            destroy_wire [$iterm getNet]
+        }
+    }
+}
+
+set violations 0
+if {[file exists $report/5_3_eco_drc.rpt]} {
+    set channel [open $report/5_3_eco_drc.rpt]
+    set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+}
+puts "eco: $violations routing violations"
+check_antennas -report_file $report/5_3_eco_antennas.rpt
+
+write_db $build/5_eco.odb
+if {$violations > 0} {
+    error "eco: $violations routing violations, see $report/5_3_eco_drc.rpt"
+}
+
+# -----------------------------------------------------------------------------
+# Timing on fresh extraction
+# -----------------------------------------------------------------------------
+
+# The flow SDC leaves test_mode free and so reports the scan enable paths in
+# hold that no sign-off mode times; these lines are for trend only.
+extract_parasitics -ext_model_file $rules
+write_spef $build/5_3_eco_final.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $build/5_3_eco_final.spef
+}
+set_case_analysis 0 [get_ports test_mode]
+read_sdc $::env(FLOW_SDC)
+unset_case_analysis [get_ports test_mode]
+set_propagated_clock [all_clocks]
+report_stage_timing 5_3_eco_after
+report_stage_area   5_3_eco
