@@ -184,3 +184,19 @@ first, serious ones before lesser ones, and those of the second reading last.
      - The fourth edge is guaranteed, and a key at the third edge may be
        accepted or ignored. The testbench accepts both.
      - ``+test=resets``
+   * - The SRAMs hung on taps of the register tree loaded its upper nets
+       with long wires, and the register arrivals spread from 74 to 180 ps
+       at SS.
+     - Serious
+     - The SRAMs are clocked from a branch of their own, rooted at the clk
+       port, with a chain of delay cells for each macro sized to the
+       advance window.
+     - Run 09 and the clock script on the final database
+   * - The VSS bump lattice started 50 um in from the lower left corner,
+       leaving the bank array's far corner 52 um from a VSS bump, and the
+       M8 and M9 straps missed 9 of the 24 VSS pads.
+     - Serious
+     - Straps 2 um wide at 10.8 um on M8 and M9, and the bump array centred
+       on the block. The integration notes state the condition on the
+       chip's bump map.
+     - Signoff run, IR, in func and mbist (run 09)
