@@ -273,8 +273,11 @@ Both clocks enter on the south edge. The tree is built with clock wire
 estimated on M5, and clock gates are ``ICGx*`` cells behind the
 ``salvia_pcl_clock_gate`` wrapper, with ``scan_en`` on the test enable.
 
-The SRAM clock pins are hung on the register tree after it is built, 30 to
-175 ps earlier than the registers around them. The read path from each
+The SRAM clock pins get a branch of their own, built from beside the clk
+port after the register tree, so that their wires load no net of the
+register tree. A chain of delay cells in front of each macro sets its clock
+30 to 175 ps earlier than the registers that capture its read data, at both
+corners. The read path from each
 macro gains that amount, and the address path, which has slack to give,
 loses it. The window has these bounds.
 

@@ -59,12 +59,15 @@ export DETAIL_ROUTE_ITERATIONS   := 64
 # -----------------------------------------------------------------------------
 
 # Each repair session times one corner in one mode, as sign-off does. The
-# hold margin is small because only the key_* input paths fail in sign-off.
+# hold margin is small because sign-off fails only a few port paths there.
 export ECO_SETUP_MODE            := func
 export ECO_HOLD_MODES            := capture shift func mbist
 export ECO_SLEW_MARGIN           := 5
-export ECO_SETUP_MARGIN          := 10
+export ECO_HOLD_CORNERS          := slow fast
+export ECO_SETUP_MARGIN          := 25
 export ECO_HOLD_MARGIN           := 5
+export ECO_INPUT_BUFFER          := BUFx2_ASAP7_75t_R
+export ECO_OUTPUT_BUFFER         := BUFx4_ASAP7_75t_R
 
 # -----------------------------------------------------------------------------
 # Stamps
@@ -75,7 +78,8 @@ CTS_SETTINGS    = $(CLOCK_VT) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(SRAM
 ROUTE_SETTINGS  = $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTE_ADJUSTMENTS) $(ROUTE_SLEW_MARGIN) $(ROUTE_CAP_MARGIN) \
                   $(CONGESTION_ITERATIONS) \
                   $(FILL_CELLS) $(DETAIL_ROUTE_ITERATIONS)
-ECO_SETTINGS    = $(ECO_SETUP_MODE) $(ECO_HOLD_MODES) $(ECO_SLEW_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) \
+ECO_SETTINGS    = $(ECO_SETUP_MODE) $(ECO_HOLD_MODES) $(ECO_HOLD_CORNERS) $(ECO_SLEW_MARGIN) $(ECO_SETUP_MARGIN) \
+                  $(ECO_HOLD_MARGIN) $(ECO_INPUT_BUFFER) $(ECO_OUTPUT_BUFFER) \
                   $(PLACE_DONT_USE) $(ROUTE_SETTINGS)
 BACKEND_TCL     = flow/corners.tcl flow/reports.tcl
 
@@ -139,8 +143,10 @@ $(BUILD_DIR)/5_eco.odb: $(STAMP)/eco.sha
 	@mkdir -p $(LOG)
 	ECO_STEP=extract $(OPENROAD) -log $(LOG)/5_3_0_eco_extract.log flow/eco.tcl
 	ECO_STEP=setup ECO_MODE=$(ECO_SETUP_MODE) $(OPENROAD) -log $(LOG)/5_3_1_eco_setup.log flow/eco.tcl
-	for mode in $(ECO_HOLD_MODES); do \
-	    ECO_STEP=hold ECO_MODE=$$mode $(OPENROAD) -log $(LOG)/5_3_2_eco_hold_$$mode.log flow/eco.tcl || exit 1; \
+	for corner in $(ECO_HOLD_CORNERS); do for mode in $(ECO_HOLD_MODES); do \
+	    ECO_STEP=hold ECO_MODE=$$mode ECO_CORNER=$$corner $(OPENROAD) \
+	        -log $(LOG)/5_3_2_eco_hold_$${mode}_$$corner.log flow/eco.tcl || exit 1; \
+	done; \
 	done
 	ECO_STEP=route $(OPENROAD) -log $(LOG)/5_3_3_eco_route.log flow/eco.tcl
 
@@ -199,9 +205,9 @@ final-checks: $(FINAL)
 
 signoff:
 	$(MAKE) finish views
-	signoff run signoff/salvia_pcl.toml --out build/signoff_full; \
-	status=$$?; \
+	status=0; \
+	signoff run signoff/salvia_pcl.toml --out build/signoff_full || status=1; \
 	signoff run signoff/salvia_pcl.toml --only power,ir $(MBIST_POWER) --out build/signoff_ir_mbist || status=1; \
-	signoff run signoff/salvia_pcl.toml --only power,ir -D power_corner=SS --out build/signoff_ir_ss; \
+	signoff run signoff/salvia_pcl.toml --only power,ir -D power_corner=SS --out build/signoff_ir_ss || true; \
 	$(MAKE) -k scan-sim reset-sim final-checks || status=1; \
 	exit $$status

@@ -104,7 +104,7 @@ proc changed_cells {} {
 # Every cell whose footprint the repair left alone is locked, so that the
 # legalizer moves only new and resized cells and the wires of the rest stay
 # valid. The incremental global route gives the moved cells' nets guides.
-proc legalize {} {
+proc legalize {{edits {}}} {
     global cells_before
     set block [ord::get_db_block]
     set locked {}
@@ -117,6 +117,7 @@ proc legalize {} {
         }
     }
     global_route -start_incremental
+    uplevel #0 $edits
     set_placement_padding -global -left 1 -right 1
     detailed_placement
     global_route -end_incremental
@@ -160,6 +161,62 @@ proc destroy_edited_wires {} {
         }
     }
     return [list [dict size $changed] $destroyed]
+}
+
+# -----------------------------------------------------------------------------
+# Port buffers
+# -----------------------------------------------------------------------------
+
+# Every switching port needs a buffer of its own. The scan ports, stitched
+# after placement, met flops and the scan_out gates directly, and timing
+# repair does not add one, so each bare port gets a buffer at its pin.
+proc is_buffer {inst} {
+    return [string match BUF* [[$inst getMaster] getName]]
+}
+
+proc buffer_bare_ports {} {
+    set block  [ord::get_db_block]
+    set core   [$block getCoreArea]
+    set count  0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {clk pclk}} {
+            continue
+        }
+        set input [expr {[$bterm getIoType] eq "INPUT"}]
+        set bare 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] == $input && ![is_buffer [$iterm getInst]]} {
+                set bare 1
+            }
+        }
+        if {!$bare} {
+            continue
+        }
+        set master [[ord::get_db] findMaster [expr {$input ? $::env(ECO_INPUT_BUFFER) : $::env(ECO_OUTPUT_BUFFER)}]]
+        set buffer [odb::dbInst_create $block $master port_buffer_$count]
+        set inner  [odb::dbNet_create $block port_buffer_net_$count]
+        set box    [[lindex [$bterm getBPins] 0] getBBox]
+        set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+        set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        if {$input} {
+            foreach iterm [$net getITerms] {
+                $iterm disconnect
+                $iterm connect $inner
+            }
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $inner
+        } else {
+            $bterm disconnect
+            $bterm connect $inner
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $inner
+        }
+        incr count
+    }
+    puts "eco: $count ports buffered"
 }
 
 # -----------------------------------------------------------------------------
@@ -266,20 +323,29 @@ if {$step eq "setup"} {
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 
-    legalize
+    # The port buffers are OpenDB edits, which the incremental global route
+    # sees only inside its bracket; made before it, their nets got no guides.
+    # Design repair runs again for the wires they drive.
+    legalize {
+        buffer_bare_ports
+        repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+    }
     finish_session 5_3_eco_setup
     exit
 }
 
-# Fast corner, one mode per session
-# Each session repairs only what its mode fails at the fast corner, mostly
-# the key_* input paths, with a small margin. The flow SDC with a 20 ps
+# One corner and one mode per session
+# Each session repairs only what its mode fails at its corner, with a small
+# margin. The scan_in paths of shift and capture missed hold at SS and TT by
+# up to 33 ps after repair at FF alone (run 10). Their registers' clock lags
+# the port budgets' reference register, and the lag grows with cell delay. The flow SDC with a 20 ps
 # margin had asked for 1,833 buffers, most on scan enable paths that no
 # sign-off mode times.
 if {$step eq "hold"} {
-    set mode $::env(ECO_MODE)
-    load_session 5_3_eco.odb fast $mode
-    report_session 5_3_eco_hold_${mode}_before
+    set mode   $::env(ECO_MODE)
+    set corner $::env(ECO_CORNER)
+    load_session 5_3_eco.odb $corner $mode
+    report_session 5_3_eco_hold_${mode}_${corner}_before
     snapshot
 
     set endpoints {}
@@ -292,7 +358,7 @@ if {$step eq "hold"} {
         repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 1
         legalize
     }
-    finish_session 5_3_eco_hold_$mode
+    finish_session 5_3_eco_hold_${mode}_$corner
     exit
 }
 
