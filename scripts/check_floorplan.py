@@ -552,6 +552,11 @@ def main():
     if not cells:
         stop("the database holds no standard cells")
     logic = [inst for inst in cells if inst.getMaster().getType() not in ("CORE_WELLTAP", "CORE_SPACER")]
+
+    # Filler and decap cells go in before detailed routing and fill every
+    # free site, so utilization and channel density leave them out.
+    cells = [inst for inst in cells if inst.getMaster().getType() != "CORE_SPACER"
+             and not inst.getMaster().getName().startswith(("DECAP", "FILLER"))]
     placed = sum(1 for inst in logic if inst.isPlaced()) == len(logic)
 
     print(f"check_floorplan: {arguments.database}, {len(cells)} cells, {len(macros)} macros, "
