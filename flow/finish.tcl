@@ -18,6 +18,27 @@ if {$step eq "final"} {
     load_stage 5_eco.odb $::env(FLOW_SDC)
     global_connect
 
+    # Port nets
+    # Each port's net must carry the port's name, because the Verilog writer
+    # names a port's net after the port. The ECO's scan_out buffers left the
+    # port on a new net and its old net, still named after the port, on the
+    # gate; the netlist then joined the gate and the buffer's output into one
+    # driver loop (run 11).
+    set block [ord::get_db_block]
+    foreach bterm [$block getBTerms] {
+        set net  [$bterm getNet]
+        set name [$bterm getName]
+        if {$net eq "NULL" || [$net getName] eq $name} {
+            continue
+        }
+        set other [$block findNet $name]
+        if {$other ne "NULL"} {
+            $other rename "${name}_internal"
+        }
+        $net rename $name
+        puts "finish: net of port $name renamed"
+    }
+
     write_stage 6_final.odb
     write_def $build/6_final.def
     write_verilog $build/final/salvia_pcl.v
