@@ -6,3 +6,6 @@ synth,,,,,,5871.0,022e12a
 5_1_global_route,9.5,0.0,15.0,0,,,5d47c0c
 3_place,2.9,0.0,27.4,,,6421.6,4f17090
 5_route,-68.7,-637.2,-41.3,0,11,7420.2,875de5f
+5_route,-51.4,-196.6,-12.2,0,0,,8c69b78
+5_eco,-5.7,,-32.7,0,0,6919.2,59772f3
+5_eco,3.3,0.0,3.9,0,0,6923.4,9edb149

@@ -3,17 +3,20 @@ salvia_pcl,bench_latency_cycles,10
 salvia_pcl,bench_lookups_per_us,1000
 salvia_pcl,bench_mbist_command_cycles,20720
 salvia_pcl,bench_mbist_cycles,20488
+salvia_pcl,bench_mbist_window_end_ns,24695
+salvia_pcl,bench_mbist_window_start_ns,22695
 salvia_pcl,bench_workload_end_ns,106865
 salvia_pcl,bench_workload_start_ns,103956
-salvia_pcl,cell_area_um2,7420.17
+salvia_pcl,cell_area_um2,6923.4
 salvia_pcl,core_area_um2,80443.2
 salvia_pcl,die_area_um2,82963.1
 salvia_pcl,excepted_endpoints,1964
 salvia_pcl,exceptions,18
-salvia_pcl,hold_slack_ns,-0.041317
+salvia_pcl,hold_slack_ns,0.003904
 salvia_pcl,max_delays_ns,1
 salvia_pcl,period_ns,1
-salvia_pcl,setup_slack_ns,-0.068733
+salvia_pcl,power_mw,119.696
+salvia_pcl,setup_slack_ns,0.003294
 salvia_pcl,synth_cells,53426
 salvia_pcl,timed_endpoints,50364
-salvia_pcl,wire_length_um,945399
+salvia_pcl,wire_length_um,855400

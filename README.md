@@ -10,27 +10,56 @@ memory BIST, 16 scan chains, and tables loaded and tested over APB.
 
 ![Layout of salvia_pcl](runs/salvia_pcl_route.png)
 
-The picture shows the routed block's cells before fill: the four 2048x39 tables in the
-south-west, twelve rule banks in the north and four in the south-east, each
+The picture shows the final block of run 11, whose fill covers every free
+site: the four 2048x39 tables in the south-west, twelve rule banks in the north and four in the south-east, each
 pair facing a 26 um channel that holds its compare logic, and the band across
 the middle that carries the key copies and the priority reduction.
 
 ## 1. Status
 
-The block is not signed off. Run 10 was the first `make signoff` from a
-clean checkout (commit 59772f3): 22 checks passed, and one setup endpoint,
-scan_in hold at SS and TT, 19 bare scan ports and one clock pin's slew at TT
-were open. Run 11 took the corrected ECO stage of commit 7089770 through the
-same steps. Every miss stands in `signoff/pending` with its figure and
-cause. The RTL is frozen at commit 2d9f940, and the outline at
-231.498 x 347.490 um of core.
+The block is not signed off. The last run (run 11, commit 9edb149) ended
+SIGNOFF OPEN: 26 checks passed, and one check, clocks, is open on its
+pending row. One clock pin has 82.1 ps of slew at TT against ASAP7's 60 ps.
+The project's own clock script also misses its skew and insertion limits and
+the SRAM advance window at one macro by 2.3 ps. Every open item stands in
+`signoff/pending` with its figure and cause. The RTL is frozen at commit
+2d9f940, and the outline at 231.498 x 347.490 um of core.
 
-RUN11_STATUS
+Run 10 was the first `make signoff` from a clean checkout (commit 59772f3,
+SIGNOFF FAIL with 22 checks passed). Run 11 took the corrected ECO stage
+through the same steps in that checkout, and its figures below come from
+it. The build from commit 7089770 onward has not itself been repeated from
+an empty folder.
 
 The table below gives each target of the specification with the measured
 figure, the run that produced it and the commit of that run.
 
-RUN11_TABLE
+| Target | Limit | Measured | Run | Commit |
+|---|---|---|---|---|
+| Lookups per microsecond | 1000 | 1000 | signoff bench, `+test=workload` | 9edb149 |
+| Latency, input valid to result | at most 11 cycles | 10 | signoff bench, `+test=workload` | 9edb149 |
+| MBIST run time | at most 25,000 cycles | 20,488 (20,720 from COMMAND to idle) | signoff bench, `+test=mbist` | 9edb149 |
+| MBIST on all 22 macros | every pass flag | pass, one stuck bit fails exactly its macro | bench `+test=mbist` | 2e75e34 |
+| Line and branch coverage | 90% | 99.8% and 99.7% | runs/11_eco_signoff.rst | 9edb149 |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | runs/11_eco_signoff.rst | 9edb149 |
+| Utilization | 56% at freeze | 55.9% at freeze, 57.7% routed | floorplan, runs/11_eco_signoff.rst | b1759a3, 9edb149 |
+| Scan chains | 16, at most 700, within 2% | 16 of 250 or 251, 0.4% apart | runs/03_clock_tree.rst | 06a5f07 |
+| Setup WNS at SS, func and mbist | 0 ps | +3.3 ps and +26.7 ps | runs/11_eco_signoff.rst | 9edb149 |
+| Hold WNS, every mode at SS, TT and FF | 0 ps | +3.9 ps (func, FF) | runs/11_eco_signoff.rst | 9edb149 |
+| Slew, capacitance, port buffers | Liberty's and the SDC's | pass | runs/11_eco_signoff.rst | 9edb149 |
+| Port skew | 50 ps | 39.9 ps | runs/11_eco_signoff.rst | 9edb149 |
+| Clock-pin slew at TT | 60 ps | 82.1 ps at one pin (open) | runs/11_eco_signoff.rst | 9edb149 |
+| Router faults, DRC and LVS | none | 0, 0, pass | runs/11_eco_signoff.rst | 9edb149 |
+| Gate-level simulation, equivalence, crossings | every run and point | pass | runs/11_eco_signoff.rst | 9edb149 |
+| Static IR drop, func, TT | 3% per rail | VDD 1.70%, VSS 2.18% (estimate) | runs/11_eco_signoff.rst | 9edb149 |
+| Static IR drop, mbist, TT | 3% per rail | VDD 1.59%, VSS 2.16% (estimate) | runs/11_eco_signoff.rst | 9edb149 |
+| Static IR drop, func, SS | recorded | VDD 1.82%, VSS 2.67% (estimate) | runs/11_eco_signoff.rst | 9edb149 |
+| Power, workload | 120 to 150 mW expected | 119.7 mW (estimate) | runs/11_eco_signoff.rst | 9edb149 |
+| Scan shift through every chain, final netlist | 16 chains | pass, 4,001 flops | runs/11_eco_signoff.rst | 9edb149 |
+| Four-state reset simulation | no unknown control output | pass, 2,000 samples | runs/11_eco_signoff.rst | 9edb149 |
+| SLVT share | at most 25% of cells | 0% | runs/11_eco_signoff.rst | 9edb149 |
+| SRAM clock advance at FF | 30 to 175 ps | 27.7 to 103.3 ps (open at bank 5) | runs/11_eco_signoff.rst | 9edb149 |
+| Clock skew and insertion at SS (own limits 60 and 350 ps) | | 69.3 ps, 419.6 ps (open) | runs/11_eco_signoff.rst | 9edb149 |
 
 ## 2. Building
 
