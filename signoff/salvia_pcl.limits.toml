@@ -93,3 +93,11 @@ max    = 11
 [[goal]]
 figure = "bench_mbist_cycles"
 max    = 25000
+
+# Outline, fixed at RTL freeze: 56% of the frozen synthesis's cells and
+# macros over a 231.498 x 347.490 um core (1.5:1), with its core margin
+
+[[goal]]
+figure = "die_area_um2"
+min    = 82900
+max    = 83000
