@@ -584,6 +584,34 @@ The outcome of each reset at each point of operation is given below.
      - The run continues and ends normally. busy reads 1 until it ends, and
        tables_valid is set when an initialization completes.
 
+10.3 SRAM macros in a core reset
+--------------------------------
+
+No SRAM macro is enabled while the logic that drives it is held in the core
+reset, so no macro reads or writes in that time, for lookups, commands and
+MBIST alike. The first flop of the core reset synchronizer takes a new level
+of ``rst_n`` at the first or at the second ``clk`` edge after the change,
+and each end of the window follows that outcome. The next table gives the
+edges at which the core reset clears the ``clk`` registers and the edges at
+which the chip enable (``ce_in``) of every macro is 0. Edges are counted from
+the first one after ``rst_n`` falls or rises, as in section 10.2, and the
+window that opens at the fall closes as given for the rise.
+
+============== ================== ============================= ====================================
+``rst_n``      First flop takes   Core reset clears at edges    ``ce_in`` of every macro is 0 at
+               the new level at                                 edges
+============== ================== ============================= ====================================
+Falls          the first edge     3 and later                   4 and later
+Falls          the second edge    4 and later                   5 and later
+Rises          the first edge     up to 2                       up to 3
+Rises          the second edge    up to 3                       up to 4
+============== ================== ============================= ====================================
+
+In test mode (section 11) ``rst_n`` acts without the synchronizer. The core
+reset then clears the registers at every edge while ``rst_n`` is 0, and
+``ce_in`` of every macro is 0 from the second edge after the fall up to the
+first edge after the rise.
+
 11. Test modes
 ==============
 
@@ -609,3 +637,15 @@ bit 0, ``we_in`` in bit 1, the address from bit 2) and taken from the macro's
 pins in the same cycle. This makes the logic in front of each macro
 observable and the logic behind it controllable. ``scan_out[i]`` is the last
 flop of chain ``i`` ANDed with ``scan_en``.
+
+``scan_en`` is 0 whenever ``test_mode`` is 0. In test mode it changes only
+between shift and capture, and the first rising ``clk`` edge after a change
+comes at least 10 ns later. This is one period of the 100 MHz test clock and
+ten periods of the functional ``clk``, so a tester that changes ``scan_en``
+just after an edge meets it.
+
+A capture edge takes bypass read data whose ``wd_in`` has been unchanged for
+at least 10 ns. ``wd_in`` carries the word of the last Write or Initialize
+command, or the MBIST background while a run holds the collars, so the 10 ns
+capture clock meets this rule by itself. With ``test_mode`` at 0 the bypass
+is not in the read path, and the read data is the macro's output.

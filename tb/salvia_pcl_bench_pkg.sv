@@ -41,6 +41,7 @@ package salvia_pcl_bench_pkg;
   // ===========================================================================
 
   string test_name = "workload";
+  string bad_input = "";
   int    errors    = 0;
   int    notes     = 0;
 
@@ -53,6 +54,10 @@ package salvia_pcl_bench_pkg;
   longint edge_count = 0;
   longint core_fall_edges [$];
   longint core_rise_edges [$];
+
+  // Set for the late outcome of the core reset synchronizer, which the bench
+  // gives by moving the rst_n pin just past the first edge after the change.
+  bit     late_synchronizer = 1'b0;
 
   // ===========================================================================
   // Vector files
@@ -146,6 +151,9 @@ package salvia_pcl_bench_pkg;
   int          results_seen      = 0;
   int          third_edge_seen   = 0;
   int          third_edge_taken  = 0;
+  int          fourth_edge_seen  = 0;
+  int          fourth_edge_taken = 0;
+  int          bypass_reads      = 0;
 
   // Workload figures
   bit          measuring         = 1'b0;
@@ -230,11 +238,30 @@ package salvia_pcl_bench_pkg;
     // -------------------------------------------------------------------------
 
     static task automatic core_reset(input logic value);
+      real edge_phase;
+
       if (!value && rst_n_drive) begin
         core_fall_edges.push_back(edge_count + 1);
       end
       if (value && !rst_n_drive) begin
         core_rise_edges.push_back(edge_count + 1);
+      end
+
+      // The edges stay counted from the change as the bench makes it. Moving
+      // the pin past the next edge is what a first synchronizer stage does
+      // when it resolves late, and the bench does not reach into the design.
+      if (late_synchronizer && value != rst_n_drive) begin
+        @(clk_rise);
+        #(0.05 * clk_period);
+      end
+
+      // A change at the very time of a rising edge is a race between the
+      // design and the SRAM models' copy of the synchronizer, so it moves
+      // one hundredth of a period later.
+      edge_phase = $realtime / clk_period - 0.5;
+      edge_phase = edge_phase - $floor(edge_phase + 0.5);
+      if (edge_phase > -0.005 && edge_phase < 0.005) begin
+        #(0.01 * clk_period);
       end
       rst_n_drive = value;
       -> pins_changed;
@@ -373,9 +400,10 @@ package salvia_pcl_bench_pkg;
       return policy;
     endfunction
 
-    static function automatic bit third_edge(longint key_edge);
+    // Edge n after a rise of rst_n, counted from the first edge after it
+    static function automatic bit edge_after_rise(longint key_edge, int n);
       for (int i = 0; i < core_rise_edges.size(); i++) begin
-        if (key_edge == core_rise_edges[i] + 2) begin
+        if (key_edge == core_rise_edges[i] + n - 1) begin
           return 1'b1;
         end
       end
@@ -394,9 +422,13 @@ package salvia_pcl_bench_pkg;
 
       policy = record.valid ? reset_policy(record.key_edge) : POLICY_NEVER;
       where  = $sformatf("key at edge %0d tag %04x", record.key_edge, record.key.tag);
-      if (record.valid && third_edge(record.key_edge)) begin
+      if (record.valid && edge_after_rise(record.key_edge, 3)) begin
         third_edge_seen++;
         third_edge_taken += int'(res_valid);
+      end
+      if (record.valid && edge_after_rise(record.key_edge, 4)) begin
+        fourth_edge_seen++;
+        fourth_edge_taken += int'(res_valid);
       end
 
       if (!res_valid) begin
@@ -679,9 +711,34 @@ package salvia_pcl_bench_pkg;
     static task automatic table_read(input int index, input int address, input int word_slice,
                               output logic [31:0] data);
       target(index, address | (word_slice << 16));
+      record_reads = 1'b1;
       command(OPCODE_READ, 4000.0);
+      record_reads = 1'b0;
       register_read(REGISTER_READ_DATA, data);
+      bypass_closed(index, address, word_slice, data);
     endtask
+
+    // With test_mode 0 the wrapper passes the macro's output on, so READ_DATA
+    // is a slice of the word the model last put on rd_out. The check is made
+    // when that last read was at the slot's row.
+    static function automatic void bypass_closed(int index, int address, int word_slice, logic [31:0] data);
+      string words;
+      int    row;
+
+      if (test_mode_drive) begin
+        return;
+      end
+      words = fault_words(macro_name(index));
+      row   = address % table_depth(index);
+      for (int m = 0; m < model_count; m++) begin
+        if (fault_contains(model_words[m], words) && model_read_address[m] == row) begin
+          bypass_reads++;
+          bypass_closed_in_function: assert (data == 32'(model_read_word[m] >> (32 * word_slice)))
+            else $error("table %02x row %03x slice %0d: READ_DATA %08x, the macro gave %08x", table_code(index),
+                        row, word_slice, data, 32'(model_read_word[m] >> (32 * word_slice)));
+        end
+      end
+    endfunction
 
     static function automatic logic [31:0] expected_slice(int index, int row, int word_slice);
       return 32'(memory_read(index, row) >> (32 * word_slice));
@@ -1513,6 +1570,53 @@ package salvia_pcl_bench_pkg;
       table_check(index, row, 0);
     endtask
 
+    // Keys in every cycle over a core reset released just before an edge.
+    // The key at the third edge after the release shows which outcome ran,
+    // and the key at the fourth edge is accepted in both.
+    static task automatic release_outcome(input bit late);
+      logic [31:0] status;
+      int          third_seen;
+      int          third_taken;
+      int          fourth_seen;
+      int          fourth_taken;
+      string       outcome;
+
+      outcome = late ? "late" : "early";
+      @(clk_rise);
+      gap_every = 0;
+      wait_clk($urandom_range(20, 40));
+      #(0.3 * clk_period);
+      core_reset(1'b0);
+      #(8.0 * pclk_period);
+      @(clk_rise);
+      #(0.95 * clk_period);
+      third_seen        = third_edge_seen;
+      third_taken       = third_edge_taken;
+      fourth_seen       = fourth_edge_seen;
+      fourth_taken      = fourth_edge_taken;
+      late_synchronizer = late;
+      core_reset(1'b1);
+      late_synchronizer = 1'b0;
+      wait_clk(LATENCY + 4);
+
+      if (third_edge_seen != third_seen + 1 || third_edge_taken != third_taken + int'(!late)) begin
+        error($sformatf("%s synchronizer outcome: %0d keys at the third edge after the release, %0d accepted, %s",
+                        outcome, third_edge_seen - third_seen, third_edge_taken - third_taken,
+                        late ? "expected 1 and 0" : "expected 1 and 1"));
+      end
+      if (fourth_edge_seen != fourth_seen + 1 || fourth_edge_taken != fourth_taken + 1) begin
+        error($sformatf("%s synchronizer outcome: %0d keys at the fourth edge after the release, %0d accepted, %s",
+                        outcome, fourth_edge_seen - fourth_seen, fourth_edge_taken - fourth_taken,
+                        "expected 1 and 1"));
+      end
+      note($sformatf("%s synchronizer outcome: key at the third edge %0s, at the fourth accepted", outcome,
+                     third_edge_taken != third_taken ? "accepted" : "ignored"));
+
+      wait_out_of_reset(status);
+      @(clk_rise);
+      gap_every = 16;
+    endtask
+
     static task automatic run_resets();
       logic [31:0]  status;
       logic [31:0]  data;
@@ -1574,6 +1678,10 @@ package salvia_pcl_bench_pkg;
         error("STATUS.core_in_reset is still 1 6 pclk cycles after rst_n rose");
       end
       table_check(FIRST_BANK + 3, 50, 0);
+
+      // Both outcomes of the synchronizer at the release
+      release_outcome(1'b0);
+      release_outcome(1'b1);
 
       // APB reset alone: counters survive it, staging does not
       // The knob changes only with no lookup in flight, because a model takes
@@ -2078,6 +2186,14 @@ package salvia_pcl_bench_pkg;
 
         @(clk_rise);
         traffic = TRAFFIC_HOLD;
+
+        // A bad input on purpose, +bad=bypass_source: a new write word while
+        // the lookups capture the bypass
+        if (bad_input == "bypass_source") begin
+          stage(index, row, ~payload);
+          post(OPCODE_WRITE);
+        end
+
         for (int word_slice = 0; word_slice < (index < FIRST_BANK ? 2 : 8); word_slice++) begin
           target(index, row | (word_slice << 16));
           post(OPCODE_READ);
@@ -2114,6 +2230,7 @@ package salvia_pcl_bench_pkg;
       if (!$value$plusargs("test=%s", test_name)) begin
         test_name = "workload";
       end
+      void'($value$plusargs("bad=%s", bad_input));
       test_mode_drive = test_name == "bypass";
       -> pins_changed;
       if (code_self_test() != 0) begin
@@ -2134,6 +2251,9 @@ package salvia_pcl_bench_pkg;
         "bypass":       run_bypass();
         default:        error($sformatf("unknown test %s", test_name));
       endcase
+      if (!test_mode_drive) begin
+        note($sformatf("%0d table reads matched the macro's output word", bypass_reads));
+      end
       wait_clk(LATENCY + 2);
       finish();
     endtask

@@ -1,6 +1,6 @@
 // =============================================================================
 // salvia_pcl_fault_pkg.sv
-// Fault injection settings shared by the SRAM models
+// Fault knob, pin copies and read record for the SRAM models
 // =============================================================================
 
 package salvia_pcl_fault_pkg;
@@ -40,6 +40,28 @@ package salvia_pcl_fault_pkg;
   };
   int           fault_matches [FAULT_SLOTS] = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
   int           fault_serial                = 0;
+
+  // ---------------------------------------------------------------------------
+  // Pin copies and read record
+  // ---------------------------------------------------------------------------
+
+  // The bench copies rst_n and test_mode here as it drives them, so that a
+  // model can follow the core reset and the test mode in RTL, netlist and
+  // mutant runs alike, where the design's own nets have different names.
+  // Reads are recorded only while the bench asks, since a record on every
+  // lookup would double the run time. The copies start out of reset and in
+  // functional mode, so a simulation that does not copy the pins leaves the
+  // models' checks off.
+  localparam int MODEL_SLOTS         = 32;
+  localparam int BYPASS_SETTLE_EDGES = 10;
+
+  logic         pin_rst_n                        = 1'b1;
+  logic         pin_test_mode                    = 1'b0;
+  bit           record_reads                     = 1'b0;
+  int           model_count                      = 0;
+  string        model_words        [MODEL_SLOTS];
+  int           model_read_address [MODEL_SLOTS];
+  logic [255:0] model_read_word    [MODEL_SLOTS];
 
   // ---------------------------------------------------------------------------
   // Bench side

@@ -79,6 +79,9 @@ module salvia_pcl_tb;
     apb_write  = apb_write_drive;
     apb_addr   = apb_addr_drive;
     apb_wdata  = apb_wdata_drive;
+
+    pin_rst_n     = rst_n;
+    pin_test_mode = test_mode;
   end
 
   salvia_pcl dut (
@@ -126,6 +129,50 @@ module salvia_pcl_tb;
     apb_slverr_seen = apb_slverr;
     apb_rdata_seen  = apb_rdata;
     -> apb_fall;
+  end
+
+  // ===========================================================================
+  // Scan enable
+  // ===========================================================================
+
+  // The multicycle path from scan_en in the flow constraints rests on these
+  // two rules of the interface: scan_en is 0 in functional use, and in test
+  // mode no rising clk edge comes within ten clk periods after it changes.
+  localparam int SCAN_SETTLE_PERIODS = 10;
+
+  realtime scan_enable_changed = 0.0;
+  bit      scan_enable_moved   = 1'b0;
+  logic    scan_enable_last    = 1'b0;
+
+  always @(scan_en) begin
+    if (scan_en !== scan_enable_last) begin
+      scan_enable_changed = $realtime;
+      scan_enable_moved   = 1'b1;
+      scan_enable_last    = scan_en;
+    end
+  end
+
+  always @(posedge clk) begin
+    scan_enable_static_in_function: assert (test_mode || !scan_en)
+      else $error("scan_en is 1 at a clk edge with test_mode 0");
+
+    scan_enable_settled_before_edge: assert (!test_mode || !scan_enable_moved ||
+                                             $realtime - scan_enable_changed >= SCAN_SETTLE_PERIODS * clk_period)
+      else $error("clk edge in test mode %0.3f ns after scan_en changed, the rule is %0d clk periods",
+                  $realtime - scan_enable_changed, SCAN_SETTLE_PERIODS);
+  end
+
+  // A bad input on purpose, +bad=scan_enable: a pulse of three clk periods
+  initial begin
+    string bad;
+
+    if ($value$plusargs("bad=%s", bad) && bad == "scan_enable") begin
+      #(2000.0);
+      @(negedge clk);
+      scan_en = 1'b1;
+      repeat (3) @(negedge clk);
+      scan_en = 1'b0;
+    end
   end
 
   // ===========================================================================
