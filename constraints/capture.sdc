@@ -22,10 +22,14 @@ set_clock_uncertainty -hold  10 [all_clocks]
 # -----------------------------------------------------------------------------
 
 # test_mode selects clk at the test clock mux, the reset ports in place of the
-# synchronized resets and the read bypass at every SRAM wrapper. scan_en
-# selects the functional input of every flop.
+# synchronized resets and the read bypass at every SRAM wrapper.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
+
+# scan_en is left free here, unlike in the other three modes, so that its tree
+# to every scan flop's SE pin and every clock gate's test enable is timed. It
+# falls before the capture pulse and rises after it, on the tester's clock
+# (the test interface budgets below). With it free, the scan paths are timed
+# here as well as in shift.
 
 # -----------------------------------------------------------------------------
 # Ports
@@ -33,3 +37,15 @@ set_case_analysis 0 [get_ports scan_en]
 
 source [file join $constraints common.sdc]
 source [file join $constraints test_interfaces.sdc]
+
+# -----------------------------------------------------------------------------
+# clk: scan enable
+# -----------------------------------------------------------------------------
+
+# The tester changes scan_en at least one full tester period before the next
+# clk edge, so its paths get two cycles for setup, with the hold check kept at
+# the launching edge. The bench asserts the rule in every run
+# (scan_enable_settled_before_edge). With one cycle, the 5 ns input and 5 ns
+# output budgets leave nothing for the scan_out gates that scan_en drives.
+set_multicycle_path 2 -setup -from [get_ports scan_en]
+set_multicycle_path 1 -hold  -from [get_ports scan_en]

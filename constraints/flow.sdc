@@ -51,7 +51,9 @@ set_input_delay {*}$core_clock 0 [get_ports scan_en]
 
 # scan_en switches only between shift and capture, at the tester's 100 MHz,
 # so its paths get ten clk cycles for setup and keep their hold check at the
-# launching edge.
+# launching edge. The bench asserts the rule in every run
+# (scan_enable_static_in_function, scan_enable_settled_before_edge), and the
+# capture mode times the real paths at the tester's budget.
 set_multicycle_path 10 -setup -from [get_ports scan_en]
 set_multicycle_path 9  -hold  -from [get_ports scan_en]
 
@@ -73,7 +75,13 @@ set_false_path -from [get_clocks clk] -to [get_ports {apb_rdata* apb_ready apb_s
 # and fail registers only through the wrapper's test-mode read bypass. func
 # and mbist hold test_mode at 0, where no such path exists, and capture times
 # it at 10 ns, so with test_mode free the flow gives these paths the ten
-# cycles of the capture clock instead of repairing them at 1 GHz.
+# cycles of the capture clock instead of repairing them at 1 GHz. The bench
+# asserts that the bypass carries nothing with test_mode at 0
+# (bypass_closed_in_function) and that the write word is steady for ten
+# edges before a test-mode read (bypass_source_settled). The collar's
+# registers have no assertion of their own; their bypass paths exist only with
+# test_mode at 1, where sign-off's capture mode times them at 10 ns with no
+# exception.
 set bypass_from [get_cells [list u_control.u_access.write_buffer_q* \
                                  u_lookup.gen_bank*.u_bank.u_ram.bist_select_q* \
                                  u_lookup.gen_bank*.u_bank.u_ram.bist_enable_q* \
