@@ -1,6 +1,6 @@
 # =============================================================================
 # finish.tcl
-# Final database, netlist, parasitics, constraints and views
+# Final database, netlist, parasitics and constraints
 # =============================================================================
 
 set step  $::env(FINISH_STEP)
@@ -108,39 +108,6 @@ if {$step eq "mode"} {
     report_checks -scenes fast -path_delay min -digits 1 -format full_clock_expanded >> $build/reports/6_timing_$mode.txt
     report_clock_skew -setup -digits 1 >> $build/reports/6_timing_$mode.txt
     report_clock_skew -hold -digits 1 >> $build/reports/6_timing_$mode.txt
-    exit
-}
-
-# -----------------------------------------------------------------------------
-# Timing view of one corner and the abstract
-# -----------------------------------------------------------------------------
-
-# One corner a session: with both loaded the fast view takes the slow
-# clock-to-output. The ports' driving cell is left out, because
-# write_timing_model would count it into every arc.
-if {$step eq "views"} {
-    set corner $::env(CORNER)
-    source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-    suppress_message STA 1140
-    set libraries [expr {$corner eq "slow" ? $::env(SLOW_LIBS) : $::env(FAST_LIBS)}]
-    foreach lib $libraries {
-        read_liberty $lib
-    }
-    read_db $build/6_final.odb
-    read_spef $build/final/salvia_pcl_$corner.spef
-
-    rename set_driving_cell set_driving_cell_kept
-    proc set_driving_cell {args} {}
-    read_sdc constraints/func.sdc
-    rename set_driving_cell {}
-    rename set_driving_cell_kept set_driving_cell
-
-    set_propagated_clock [all_clocks]
-    write_timing_model -library_name salvia_pcl_$corner -cell_name salvia_pcl \
-        $build/final/salvia_pcl_$corner.lib
-    if {$corner eq "slow"} {
-        write_abstract_lef -bloat_occupied_layers $build/final/salvia_pcl.lef
-    }
     exit
 }
 
