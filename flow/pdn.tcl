@@ -68,15 +68,14 @@ add_pdn_stripe -grid tables -layer M5 -width 0.120 -spacing 0.072 -pitch 2.7 -of
 add_pdn_connect -grid tables -layers {M4 M5}
 add_pdn_connect -grid tables -layers {M5 M6}
 
+# The core grid's M8 and M9 straps run on over the bank array. Straps of the
+# banks' own on these layers cut the core's at every halo and left each bank
+# an island that reached the grid only through M7 (run 13).
 define_pdn_grid -name banks -macro -cells {fakeram7_64x256} \
     -halo {1.0 1.0 1.0 1.0} -voltage_domains CORE
 add_pdn_stripe -grid banks -layer M5 -width 0.120 -spacing 0.072 -pitch  2.7 -offset 0.300
-add_pdn_stripe -grid banks -layer M8 -width 2.000 -spacing 1.000 -pitch 10.8 -offset 2.000
-add_pdn_stripe -grid banks -layer M9 -width 2.000 -spacing 1.000 -pitch 10.8 -offset 2.000
 add_pdn_connect -grid banks -layers {M4 M5}
 add_pdn_connect -grid banks -layers {M5 M6}
-add_pdn_connect -grid banks -layers {M7 M8}
-add_pdn_connect -grid banks -layers {M8 M9} -cut_pitch 0.114
 
 pdngen
 

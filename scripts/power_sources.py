@@ -17,7 +17,8 @@ import odb
 # The combined array is centred on the die, with VDD at its first position.
 # With VSS starting 50 um in from the lower left corner (run 09), the far
 # corner of the bank array lay 52 um from the nearest VSS bump and dropped
-# 4.35% even on the denser grid.
+# 4.35% even on the denser grid. The chip may put either lattice anywhere
+# within one pitch of this, so each can be moved for the worst-case runs.
 BUMP_PITCH_UM = 50.0
 PAD_UM        = 16.0
 LAYER         = "M9"
@@ -25,13 +26,14 @@ RAILS         = ("VDD", "VSS")
 POINT_OFFSETS = (-6.0, -2.0, 2.0, 6.0)
 
 
-def origins(die):
+def origins(die, offsets):
     step = BUMP_PITCH_UM / 2
     first = []
     for low, high in ((die[0], die[2]), (die[1], die[3])):
         span = (high - low - PAD_UM) // step * step
         first.append(low + (high - low - span) / 2)
-    return {"VDD": tuple(first), "VSS": (first[0] + step, first[1] + step)}
+    centred = {"VDD": tuple(first), "VSS": (first[0] + step, first[1] + step)}
+    return {rail: (x + offsets[rail][0], y + offsets[rail][1]) for rail, (x, y) in centred.items()}
 
 
 def straps(block, net_name):
@@ -51,8 +53,12 @@ def straps(block, net_name):
 
 
 def pads(die, origin):
-    x0, y0 = origin
+    # An offset lattice is the same lattice moved, so it is walked back to its
+    # first pad that still fits on the die in each direction.
     half = PAD_UM / 2
+    x0, y0 = origin
+    x0 -= (x0 - half - die[0]) // BUMP_PITCH_UM * BUMP_PITCH_UM
+    y0 -= (y0 - half - die[1]) // BUMP_PITCH_UM * BUMP_PITCH_UM
     y = y0
     while y + half <= die[3]:
         x = x0
@@ -115,7 +121,12 @@ def main():
     parser.add_argument("database")
     parser.add_argument("output")
     parser.add_argument("--check", action="store_true", help="check the points in OUTPUT instead of writing it")
+    parser.add_argument("--offset-vdd", nargs=2, type=float, default=(0.0, 0.0), metavar=("DX", "DY"),
+                        help="move the VDD lattice from its centred place, in um")
+    parser.add_argument("--offset-vss", nargs=2, type=float, default=(0.0, 0.0), metavar=("DX", "DY"),
+                        help="move the VSS lattice from its centred place, in um")
     arguments = parser.parse_args()
+    offsets = {"VDD": tuple(arguments.offset_vdd), "VSS": tuple(arguments.offset_vss)}
 
     db = odb.dbDatabase.create()
     odb.read_db(db, arguments.database)
@@ -136,9 +147,12 @@ def main():
         "# Written by scripts/power_sources.py from the floorplan database. The build",
         "# checks that every point still lies on its rail's M9 straps.",
         "",
-        "[power.sources]",
     ]
-    for net_name, origin in origins(die).items():
+    moved = [f"the {rail} lattice by ({dx:g}, {dy:g}) um" for rail, (dx, dy) in offsets.items() if dx or dy]
+    if moved:
+        lines += [f"# These points move {' and '.join(moved)} from the centred array.", ""]
+    lines.append("[power.sources]")
+    for net_name, origin in origins(die, offsets).items():
         rail = straps(block, net_name)
         points = []
         joined = []

@@ -92,12 +92,18 @@ VDD = [
     ["M9",  115.160,  111.405],
     ["M9",  115.160,  115.405],
     ["M9",  115.160,  119.405],
-    ["M9",  167.758,  107.405],
-    ["M9",  167.758,  111.405],
-    ["M9",  167.758,  112.108],
-    ["M9",  216.208,  107.405],
-    ["M9",  216.208,  111.405],
-    ["M9",  216.208,  112.108],
+    ["M9",  169.160,  107.405],
+    ["M9",  169.160,  111.405],
+    ["M9",  169.160,  115.405],
+    ["M9",  169.160,  119.405],
+    ["M9",  223.160,  107.405],
+    ["M9",  223.160,  111.405],
+    ["M9",  223.160,  115.405],
+    ["M9",  223.160,  119.405],
+    ["M9",  212.360,  107.405],
+    ["M9",  212.360,  111.405],
+    ["M9",  212.360,  115.405],
+    ["M9",  212.360,  119.405],
     ["M9",   17.960,  157.405],
     ["M9",   17.960,  161.405],
     ["M9",   17.960,  165.405],
@@ -118,91 +124,114 @@ VDD = [
     ["M9",  115.160,  161.405],
     ["M9",  115.160,  165.405],
     ["M9",  115.160,  169.405],
-    ["M9",  167.758,  157.405],
-    ["M9",  167.758,  159.868],
-    ["M9",  169.160,  171.268],
-    ["M9",  216.208,  157.405],
-    ["M9",  216.208,  159.868],
-    ["M9",  223.160,  171.268],
-    ["M9",  212.360,  171.268],
+    ["M9",  169.160,  157.405],
+    ["M9",  169.160,  161.405],
+    ["M9",  169.160,  165.405],
+    ["M9",  169.160,  169.405],
+    ["M9",  223.160,  157.405],
+    ["M9",  223.160,  161.405],
+    ["M9",  223.160,  165.405],
+    ["M9",  223.160,  169.405],
+    ["M9",  212.360,  157.405],
+    ["M9",  212.360,  161.405],
+    ["M9",  212.360,  165.405],
+    ["M9",  212.360,  169.405],
     ["M9",   17.960,  207.405],
     ["M9",   17.960,  211.405],
     ["M9",   17.960,  215.405],
     ["M9",   17.960,  219.405],
-    ["M9",   75.258,  211.812],
-    ["M9",   75.258,  215.405],
-    ["M9",   75.258,  219.405],
-    ["M9",   64.458,  211.812],
-    ["M9",   64.458,  215.405],
-    ["M9",   64.458,  219.405],
-    ["M9",  123.708,  211.812],
-    ["M9",  123.708,  215.405],
-    ["M9",  123.708,  219.405],
-    ["M9",  112.908,  211.812],
-    ["M9",  112.908,  215.405],
-    ["M9",  112.908,  219.405],
-    ["M9",  167.758,  211.812],
-    ["M9",  167.758,  215.405],
-    ["M9",  167.758,  219.405],
-    ["M9",  216.208,  211.812],
-    ["M9",  216.208,  215.405],
-    ["M9",  216.208,  219.405],
+    ["M9",   71.960,  207.405],
+    ["M9",   71.960,  211.405],
+    ["M9",   71.960,  215.405],
+    ["M9",   71.960,  219.405],
+    ["M9",   61.160,  207.405],
+    ["M9",   61.160,  211.405],
+    ["M9",   61.160,  215.405],
+    ["M9",   61.160,  219.405],
+    ["M9",  125.960,  207.405],
+    ["M9",  125.960,  211.405],
+    ["M9",  125.960,  215.405],
+    ["M9",  125.960,  219.405],
+    ["M9",  115.160,  207.405],
+    ["M9",  115.160,  211.405],
+    ["M9",  115.160,  215.405],
+    ["M9",  115.160,  219.405],
+    ["M9",  169.160,  207.405],
+    ["M9",  169.160,  211.405],
+    ["M9",  169.160,  215.405],
+    ["M9",  169.160,  219.405],
+    ["M9",  223.160,  207.405],
+    ["M9",  223.160,  211.405],
+    ["M9",  223.160,  215.405],
+    ["M9",  223.160,  219.405],
+    ["M9",  212.360,  207.405],
+    ["M9",  212.360,  211.405],
+    ["M9",  212.360,  215.405],
+    ["M9",  212.360,  219.405],
     ["M9",   17.960,  257.405],
     ["M9",   17.960,  261.405],
     ["M9",   17.960,  265.405],
     ["M9",   17.960,  269.405],
-    ["M9",   75.258,  259.572],
-    ["M9",   75.258,  261.405],
-    ["M9",   75.258,  265.405],
-    ["M9",   75.258,  269.405],
-    ["M9",   64.458,  259.572],
-    ["M9",   64.458,  261.405],
-    ["M9",   64.458,  265.405],
-    ["M9",   64.458,  269.405],
-    ["M9",  123.708,  259.572],
-    ["M9",  123.708,  261.405],
-    ["M9",  123.708,  265.405],
-    ["M9",  123.708,  269.405],
-    ["M9",  112.908,  259.572],
-    ["M9",  112.908,  261.405],
-    ["M9",  112.908,  265.405],
-    ["M9",  112.908,  269.405],
-    ["M9",  167.758,  259.572],
-    ["M9",  167.758,  261.405],
-    ["M9",  167.758,  265.405],
-    ["M9",  167.758,  269.405],
-    ["M9",  216.208,  259.572],
-    ["M9",  216.208,  261.405],
-    ["M9",  216.208,  265.405],
-    ["M9",  216.208,  269.405],
+    ["M9",   71.960,  257.405],
+    ["M9",   71.960,  261.405],
+    ["M9",   71.960,  265.405],
+    ["M9",   71.960,  269.405],
+    ["M9",   61.160,  257.405],
+    ["M9",   61.160,  261.405],
+    ["M9",   61.160,  265.405],
+    ["M9",   61.160,  269.405],
+    ["M9",  125.960,  257.405],
+    ["M9",  125.960,  261.405],
+    ["M9",  125.960,  265.405],
+    ["M9",  125.960,  269.405],
+    ["M9",  115.160,  257.405],
+    ["M9",  115.160,  261.405],
+    ["M9",  115.160,  265.405],
+    ["M9",  115.160,  269.405],
+    ["M9",  169.160,  257.405],
+    ["M9",  169.160,  261.405],
+    ["M9",  169.160,  265.405],
+    ["M9",  169.160,  269.405],
+    ["M9",  223.160,  257.405],
+    ["M9",  223.160,  261.405],
+    ["M9",  223.160,  265.405],
+    ["M9",  223.160,  269.405],
+    ["M9",  212.360,  257.405],
+    ["M9",  212.360,  261.405],
+    ["M9",  212.360,  265.405],
+    ["M9",  212.360,  269.405],
     ["M9",   17.960,  307.405],
     ["M9",   17.960,  311.405],
     ["M9",   17.960,  315.405],
     ["M9",   17.960,  319.405],
-    ["M9",   75.258,  307.405],
-    ["M9",   75.258,  311.405],
-    ["M9",   75.258,  315.405],
-    ["M9",   75.258,  319.405],
-    ["M9",   64.458,  307.405],
-    ["M9",   64.458,  311.405],
-    ["M9",   64.458,  315.405],
-    ["M9",   64.458,  319.405],
-    ["M9",  123.708,  307.405],
-    ["M9",  123.708,  311.405],
-    ["M9",  123.708,  315.405],
-    ["M9",  123.708,  319.405],
-    ["M9",  112.908,  307.405],
-    ["M9",  112.908,  311.405],
-    ["M9",  112.908,  315.405],
-    ["M9",  112.908,  319.405],
-    ["M9",  167.758,  307.405],
-    ["M9",  167.758,  311.405],
-    ["M9",  167.758,  315.405],
-    ["M9",  167.758,  319.405],
-    ["M9",  216.208,  307.405],
-    ["M9",  216.208,  311.405],
-    ["M9",  216.208,  315.405],
-    ["M9",  216.208,  319.405],
+    ["M9",   71.960,  307.405],
+    ["M9",   71.960,  311.405],
+    ["M9",   71.960,  315.405],
+    ["M9",   71.960,  319.405],
+    ["M9",   61.160,  307.405],
+    ["M9",   61.160,  311.405],
+    ["M9",   61.160,  315.405],
+    ["M9",   61.160,  319.405],
+    ["M9",  125.960,  307.405],
+    ["M9",  125.960,  311.405],
+    ["M9",  125.960,  315.405],
+    ["M9",  125.960,  319.405],
+    ["M9",  115.160,  307.405],
+    ["M9",  115.160,  311.405],
+    ["M9",  115.160,  315.405],
+    ["M9",  115.160,  319.405],
+    ["M9",  169.160,  307.405],
+    ["M9",  169.160,  311.405],
+    ["M9",  169.160,  315.405],
+    ["M9",  169.160,  319.405],
+    ["M9",  223.160,  307.405],
+    ["M9",  223.160,  311.405],
+    ["M9",  223.160,  315.405],
+    ["M9",  223.160,  319.405],
+    ["M9",  212.360,  307.405],
+    ["M9",  212.360,  311.405],
+    ["M9",  212.360,  315.405],
+    ["M9",  212.360,  319.405],
 ]
 VSS = [
     ["M9",   47.360,   32.405],
@@ -249,10 +278,14 @@ VSS = [
     ["M9",   90.560,   86.405],
     ["M9",   90.560,   90.405],
     ["M9",   90.560,   94.405],
-    ["M9",  143.158,   82.405],
-    ["M9",  143.158,   86.405],
-    ["M9",  143.158,   90.405],
-    ["M9",  143.158,   94.405],
+    ["M9",  144.560,   82.405],
+    ["M9",  144.560,   86.405],
+    ["M9",  144.560,   90.405],
+    ["M9",  144.560,   94.405],
+    ["M9",  198.560,   82.405],
+    ["M9",  198.560,   86.405],
+    ["M9",  198.560,   90.405],
+    ["M9",  198.560,   94.405],
     ["M9",  187.760,   82.405],
     ["M9",  187.760,   86.405],
     ["M9",  187.760,   90.405],
@@ -273,10 +306,14 @@ VSS = [
     ["M9",   90.560,  136.405],
     ["M9",   90.560,  140.405],
     ["M9",   90.560,  144.405],
-    ["M9",  143.158,  134.268],
-    ["M9",  143.158,  136.405],
-    ["M9",  143.158,  140.405],
-    ["M9",  143.158,  144.405],
+    ["M9",  144.560,  132.405],
+    ["M9",  144.560,  136.405],
+    ["M9",  144.560,  140.405],
+    ["M9",  144.560,  144.405],
+    ["M9",  198.560,  132.405],
+    ["M9",  198.560,  136.405],
+    ["M9",  198.560,  140.405],
+    ["M9",  198.560,  144.405],
     ["M9",  187.760,  132.405],
     ["M9",  187.760,  136.405],
     ["M9",  187.760,  140.405],
@@ -309,10 +346,10 @@ VSS = [
     ["M9",  187.760,  186.405],
     ["M9",  187.760,  190.405],
     ["M9",  187.760,  194.405],
-    ["M9",   50.658,  232.405],
-    ["M9",   50.658,  236.405],
-    ["M9",   50.658,  240.405],
-    ["M9",   50.658,  242.212],
+    ["M9",   47.360,  232.405],
+    ["M9",   47.360,  236.405],
+    ["M9",   47.360,  240.405],
+    ["M9",   47.360,  244.405],
     ["M9",   36.560,  232.405],
     ["M9",   36.560,  236.405],
     ["M9",   36.560,  240.405],
@@ -325,17 +362,22 @@ VSS = [
     ["M9",   90.560,  236.405],
     ["M9",   90.560,  240.405],
     ["M9",   90.560,  244.405],
-    ["M9",  153.958,  232.405],
-    ["M9",  153.958,  236.405],
-    ["M9",  153.958,  240.405],
-    ["M9",  153.958,  242.212],
+    ["M9",  144.560,  232.405],
+    ["M9",  144.560,  236.405],
+    ["M9",  144.560,  240.405],
+    ["M9",  144.560,  244.405],
+    ["M9",  198.560,  232.405],
+    ["M9",  198.560,  236.405],
+    ["M9",  198.560,  240.405],
+    ["M9",  198.560,  244.405],
     ["M9",  187.760,  232.405],
     ["M9",  187.760,  236.405],
     ["M9",  187.760,  240.405],
     ["M9",  187.760,  244.405],
-    ["M9",   50.658,  282.405],
-    ["M9",   50.658,  286.405],
-    ["M9",   50.658,  289.972],
+    ["M9",   47.360,  282.405],
+    ["M9",   47.360,  286.405],
+    ["M9",   47.360,  290.405],
+    ["M9",   47.360,  294.405],
     ["M9",   36.560,  282.405],
     ["M9",   36.560,  286.405],
     ["M9",   36.560,  290.405],
@@ -348,17 +390,22 @@ VSS = [
     ["M9",   90.560,  286.405],
     ["M9",   90.560,  290.405],
     ["M9",   90.560,  294.405],
-    ["M9",  153.958,  282.405],
-    ["M9",  153.958,  286.405],
-    ["M9",  153.958,  289.972],
+    ["M9",  144.560,  282.405],
+    ["M9",  144.560,  286.405],
+    ["M9",  144.560,  290.405],
+    ["M9",  144.560,  294.405],
+    ["M9",  198.560,  282.405],
+    ["M9",  198.560,  286.405],
+    ["M9",  198.560,  290.405],
+    ["M9",  198.560,  294.405],
     ["M9",  187.760,  282.405],
     ["M9",  187.760,  286.405],
     ["M9",  187.760,  290.405],
     ["M9",  187.760,  294.405],
-    ["M9",   50.658,  332.405],
-    ["M9",   50.658,  336.405],
-    ["M9",   50.658,  340.405],
-    ["M9",   50.658,  344.405],
+    ["M9",   47.360,  332.405],
+    ["M9",   47.360,  336.405],
+    ["M9",   47.360,  340.405],
+    ["M9",   47.360,  344.405],
     ["M9",   36.560,  332.405],
     ["M9",   36.560,  336.405],
     ["M9",   36.560,  340.405],
@@ -371,10 +418,14 @@ VSS = [
     ["M9",   90.560,  336.405],
     ["M9",   90.560,  340.405],
     ["M9",   90.560,  344.405],
-    ["M9",  153.958,  332.405],
-    ["M9",  153.958,  336.405],
-    ["M9",  153.958,  340.405],
-    ["M9",  153.958,  344.405],
+    ["M9",  144.560,  332.405],
+    ["M9",  144.560,  336.405],
+    ["M9",  144.560,  340.405],
+    ["M9",  144.560,  344.405],
+    ["M9",  198.560,  332.405],
+    ["M9",  198.560,  336.405],
+    ["M9",  198.560,  340.405],
+    ["M9",  198.560,  344.405],
     ["M9",  187.760,  332.405],
     ["M9",  187.760,  336.405],
     ["M9",  187.760,  340.405],
