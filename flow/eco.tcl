@@ -220,6 +220,189 @@ proc buffer_bare_ports {} {
 }
 
 # -----------------------------------------------------------------------------
+# Hold delay on the test-only legs
+# -----------------------------------------------------------------------------
+
+# Capture and shift clock every register at the 10 ns test period, so
+# hold repair there sees no setup limit on logic that func and mbist share.
+# In these modes the delay goes on the leg only a test mode uses: the scan
+# input of a flop, or a pin that times nothing once test_mode and scan_en
+# take their func values, such as an SRAM wrapper's read bypass. An
+# endpoint with no such leg gets its delay on a net of its own at the
+# endpoint pin.
+proc is_scan_input {pin} {
+    set cell [get_cells -of_objects $pin]
+    return [expr {[get_property $pin lib_pin_name] eq "SI"
+                  && [string match SDF* [get_property $cell ref_name]]}]
+}
+
+proc test_only_pins {pins} {
+    set ports [get_ports {test_mode scan_en}]
+    set values {}
+    foreach port $ports {
+        lappend values [sta::pin_case_logic_value [sta::get_port_pin $port]]
+    }
+    set_case_analysis 0 $ports
+    set legs {}
+    foreach pin $pins {
+        if {[get_property $pin slack_max] eq "INF"} {
+            lappend legs [get_full_name $pin]
+        }
+    }
+    foreach port $ports value $values {
+        if {$value in {0 1}} {
+            set_case_analysis $value $port
+        } else {
+            unset_case_analysis $port
+        }
+    }
+    return $legs
+}
+
+proc hold_paths {margin} {
+    return [find_timing_paths -path_delay min -group_path_count 100000 \
+                -endpoint_path_count 1 -slack_max $margin]
+}
+
+# The leg is the test-only input pin nearest the endpoint. The paths are
+# read out first, since a change of case analysis invalidates them.
+proc hold_legs {paths} {
+    set walks {}
+    foreach path $paths {
+        set endpoint [get_property $path endpoint]
+        set walk {}
+        foreach point [lreverse [get_property $path points]] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] eq "input" && ![get_property $pin is_port]} {
+                lappend walk [get_full_name $pin]
+            }
+        }
+        lappend walks [list [get_full_name $endpoint] [is_scan_input $endpoint] $walk]
+    }
+    set candidates {}
+    foreach walk $walks {
+        lappend candidates {*}[lindex $walk 2]
+    }
+    set test_only [test_only_pins [get_pins [lsort -unique $candidates]]]
+    set legs {}
+    foreach walk $walks {
+        lassign $walk endpoint scan pins
+        set leg $endpoint
+        if {!$scan} {
+            foreach pin $pins {
+                if {$pin in $test_only} {
+                    set leg $pin
+                    break
+                }
+            }
+        }
+        dict set legs $leg 1
+    }
+    return [dict keys $legs]
+}
+
+# Each buffer drives the leg pin alone, so the driver's other loads keep
+# their timing. The buffers are OpenDB edits: insert_buffer legalizes each
+# one at once and crashed in the detailed placer (SIGFPE in pointOffMacro).
+proc delay_leg {name margin} {
+    global leg_buffers
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::env(ECO_HOLD_BUFFER)]
+    set pin    [get_pins $name]
+    set iterm  [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found x y
+    set count 0
+    while {[get_property $pin slack_min] < $margin && $count < $::env(ECO_LEG_BUFFERS)} {
+        while {[$block findInst test_hold_[incr leg_buffers]] ne "NULL"} {}
+        set net    [$iterm getNet]
+        set buffer [odb::dbInst_create $block $master test_hold_$leg_buffers]
+        set inner  [odb::dbNet_create $block test_hold_net_$leg_buffers]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        $iterm disconnect
+        $iterm connect $inner
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $inner
+        incr count
+    }
+    return $count
+}
+
+proc delay_test_legs {margin} {
+    set total 0
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        set paths [hold_paths $margin]
+        if {![llength $paths]} {
+            break
+        }
+        set legs [hold_legs $paths]
+        set added 0
+        foreach leg $legs {
+            incr added [delay_leg $leg $margin]
+        }
+        puts "eco: pass $pass, [llength $paths] endpoints, [llength $legs] legs, $added buffers"
+        incr total $added
+        if {!$added} {
+            break
+        }
+    }
+    return $total
+}
+
+# -----------------------------------------------------------------------------
+# Added cells
+# -----------------------------------------------------------------------------
+
+# One line per new cell: its master, its place in microns, the block and
+# the pins at the end of its buffer chain, and the pins it drives.
+proc output_loads {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return [lsearch -all -inline -not -exact [net_pins [$iterm getNet]] \
+                        "[$inst getName]/[[$iterm getMTerm] getName]"]
+        }
+    }
+    return {}
+}
+
+proc chain_ends {inst} {
+    global cells_before
+    set ends {}
+    foreach load [output_loads $inst] {
+        set next [[ord::get_db_block] findInst [lindex [split $load /] 0]]
+        if {$next ne "NULL" && ![dict exists $cells_before [$next getName]] && [is_buffer $next]} {
+            lappend ends {*}[chain_ends $next]
+        } else {
+            lappend ends $load
+        }
+    }
+    return $ends
+}
+
+proc report_added_cells {stage} {
+    global cells_before
+    set channel [open $::env(BUILD_DIR)/reports/${stage}_cells.txt w]
+    puts $channel [format "%-22s %-20s %9s %9s  %-36s %s" cell master x_um y_um block "leg pins (drives)"]
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $cells_before $name]} {
+            continue
+        }
+        set ends  [string map {\\ ""} [chain_ends $inst]]
+        set cell  [lindex [split [lindex $ends 0] /] 0]
+        set block [expr {[string first . $cell] < 0 ? "top" : [regsub {\.[^.]*$} $cell ""]}]
+        lassign [$inst getLocation] x y
+        puts $channel [format "%-22s %-20s %9.3f %9.3f  %-36s %s (%s)" $name [[$inst getMaster] getName] \
+                           [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $block \
+                           [join $ends " "] [join [string map {\\ ""} [output_loads $inst]] " "]]
+        incr count
+    }
+    close $channel
+    puts "eco: $stage added $count cells"
+}
+
+# -----------------------------------------------------------------------------
 # Repair sessions
 # -----------------------------------------------------------------------------
 
@@ -330,6 +513,7 @@ if {$step eq "setup"} {
         buffer_bare_ports
         repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
     }
+    report_added_cells 5_3_eco_setup
     finish_session 5_3_eco_setup
     exit
 }
@@ -348,17 +532,46 @@ if {$step eq "hold"} {
     report_session 5_3_eco_hold_${mode}_${corner}_before
     snapshot
 
-    set endpoints {}
-    foreach path [find_timing_paths -path_delay min -group_path_count 100000 \
-                      -endpoint_path_count 1 -slack_max $::env(ECO_HOLD_MARGIN)] {
-        lappend endpoints [get_full_name [get_property $path endpoint]]
-    }
-    puts "eco: $mode has [llength $endpoints] hold endpoints below $::env(ECO_HOLD_MARGIN) ps"
-    if {[llength $endpoints]} {
+    set endpoints [llength [hold_paths $::env(ECO_HOLD_MARGIN)]]
+    puts "eco: $mode has $endpoints hold endpoints below $::env(ECO_HOLD_MARGIN) ps"
+    if {$endpoints && $mode in $::env(ECO_TEST_MODES)} {
+        legalize {
+            puts "eco: [delay_test_legs $::env(ECO_HOLD_MARGIN)] buffers on test legs"
+        }
+    } elseif {$endpoints} {
         repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 1
         legalize
     }
+    report_added_cells 5_3_eco_hold_${mode}_$corner
     finish_session 5_3_eco_hold_${mode}_$corner
+    exit
+}
+
+# Slow corner, func and mbist after the last hold session
+# Only threshold-voltage swaps, which keep every cell's layout and wires, so
+# the session reads the same timing as the next load of its database. The
+# setup session's moves and buffers read func setup at SS as +27.2 ps in
+# their own session and +4.5 ps once reloaded (run 11's recipe). No buffer
+# is removed, and a hold miss left at this corner is repaired again.
+if {$step eq "retime"} {
+    set mode $::env(ECO_MODE)
+    load_session 5_3_eco.odb slow $mode
+    report_session 5_3_eco_retime_${mode}_before
+    snapshot
+
+    set endpoints [llength [find_timing_paths -path_delay max -group_path_count 100000 \
+                                -endpoint_path_count 1 -slack_max $::env(ECO_SETUP_MARGIN)]]
+    puts "eco: $mode has $endpoints setup endpoints below $::env(ECO_SETUP_MARGIN) ps"
+    if {$endpoints} {
+        repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap \
+            -skip_buffer_removal
+        if {[llength [hold_paths 0]]} {
+            repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 1
+        }
+        legalize
+    }
+    report_added_cells 5_3_eco_retime_$mode
+    finish_session 5_3_eco_retime_$mode
     exit
 }
 
