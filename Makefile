@@ -121,17 +121,23 @@ clean-flow:
 # -----------------------------------------------------------------------------
 
 # Each run of signoff gets its own output folder, so that none empties another.
-.PHONY: ci ci-model ci-bench ci-early ci-checks ci-failing
+.PHONY: ci ci-model ci-bench ci-proof ci-early ci-checks ci-failing
 
 CI_DATABASE := $(BUILD_DIR)/3_3_scan_stitch.odb
 
-ci: ci-model ci-bench ci-early ci-checks ci-failing
+ci: ci-model ci-bench ci-proof ci-early ci-checks ci-failing
 
 ci-model:
 	python3 -m unittest discover -s model -p 'test_*.py'
 
 ci-bench:
 	signoff run signoff/salvia_pcl.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci
+
+# The surviving MBIST mutant's equivalence proof, and the same proof failing
+# on an observable mutation.
+ci-proof:
+	tests/mutant_equivalence/prove.sh
+	status=0; tests/mutant_equivalence/prove.sh --bad || status=$$?; test $$status -eq 1
 
 ci-early: ci-place
 	signoff run signoff/salvia_pcl.toml --early $(CI_DATABASE) --out build/signoff_early
@@ -150,3 +156,4 @@ ci-failing: ci-place
 # -----------------------------------------------------------------------------
 
 include flow/backend.mk
+include flow/views.mk

@@ -13,12 +13,36 @@ after the key. Tables are loaded, read back, initialized and tested over APB
 at 100 MHz.
 
 The block is one flat ASAP7 design, top module ``salvia_pcl``, with 22 SRAM
-macros and about 35,000 standard cells at synthesis. Scan, the clock tree,
-buffering and hold repair are expected to take it to about 50,000 cells. The
-size parameter ``BANKS`` (planned 16, accepted 12 to 18) sets the number of
-rule banks. Each bank adds one 64x256 macro and about 1,300 cells, and every
-width and structure that depends on it is derived from it in the RTL. The
+macros and 53,426 standard cells at synthesis. The size parameter ``BANKS``
+(planned 16, accepted 12 to 18) sets the number of rule banks. Each bank adds
+one 64x256 macro and about 2,300 cells, most of them in the ternary compare,
+the parity check and the BIST compare over its 256 read bits. Every width and
+structure that depends on ``BANKS`` is derived from it in the RTL. The
 implemented value is 16, the only one that gives 22 macros.
+
+The cell count comes from the synthesis of run 11 (commit 9edb149), counted
+by RTL unit in the next table. The count gives each gate to the first
+register, macro or port in name order whose input cone holds it, so bank 0
+also takes gates that several banks share and counts 3,813 cells. The other
+banks count 2,238 to 2,799, and most of them about 2,300.
+
+========================================================= ========
+Unit                                                      Cells
+========================================================= ========
+Rule banks with their SRAM wrappers, 16                   39,564
+Port range and stage one lookups with their wrappers      2,567
+Key copies, 4                                             520
+Reduction                                                 2,670
+Rest of the lookup pipeline (``u_lookup``)                3,645
+APB registers, access engine, MBIST engine and crossings  4,376
+Logic between registers and output ports                  84
+Total                                                     53,426
+========================================================= ========
+
+The specification estimates about 50,000 cells once scan, the clock tree,
+buffering and hold repair are added. The synthesized netlist already exceeds
+that estimate, and run 11 placed and routed 62,014 cells. The outline is set
+by area, and the cells are small, so it stays close to the plan (section 11).
 
 The ports, registers, word formats and the behaviour seen at them are
 specified in the Salvia-PCL interface document. This document gives the
@@ -178,7 +202,7 @@ The derivation is given in the next table.
 Figure                        Derivation
 ============================= =========================================================
 Macro area                    16 x 1,556 + 4 x 3,387 + 2 x 375 = 39,196 um2
-Cell area                     about 5,000 um2 (estimate until the first synthesis)
+Cell area                     about 5,000 um2 (planning estimate, synthesis in section 11)
 Core area                     (39,196 + 5,000) / 0.56 = 78,900 um2
 Core outline                  width sqrt(78,900 / 1.5) = 230 um, height 345 um
 ============================= =========================================================
@@ -269,17 +293,84 @@ enables its macro only below its own depth.
 7. Clock tree
 =============
 
-Both clocks enter on the south edge. The tree is built with clock wire
-estimated on M5, and clock gates are ``ICGx*`` cells behind the
-``salvia_pcl_clock_gate`` wrapper, with ``scan_en`` on the test enable.
+7.1 Register map
+----------------
 
-The SRAM clock pins get a branch of their own, built from beside the clk
-port after the register tree, so that their wires load no net of the
-register tree. A chain of delay cells in front of each macro sets its clock
-30 to 175 ps earlier than the registers that capture its read data, at both
-corners. The read path from each
-macro gains that amount, and the address path, which has slack to give,
-loses it. The window has these bounds.
+Both clocks enter on the south edge, ``clk`` about 136 um from the west
+corner. The tree is planned from where the registers sit. The next table
+gives the ``clk`` registers by region, counted on the placement of run 11
+(commit 9edb149). The 515 APB registers run on ``pclk`` and take ``clk``
+only in test mode, through the test clock mux.
+
+=============================================== =========== ======================================
+Region                                          Registers   Contents
+=============================================== =========== ======================================
+Band, full width                                1,614       Key copies, reduction, result register
+South-east control column                       592         Access engine, MBIST engine, counters
+South-east, behind the two clock gates          412         Write buffer, status crossing
+North bank channels                             511         Candidates, collars, compare inputs
+South-west table channels                       251         Port range and stage one logic
+North-west, along the key pins                  106         Input registers
+Total                                           3,486
+=============================================== =========== ======================================
+
+7.2 Register tree
+-----------------
+
+The register tree is built by the flow's own script from this map. It has
+seven stages from the port to every free-running register. A trunk of two
+BUFx24 runs north from the port to a top buffer at the centroid of the
+registers, about 200 um away. Below the top buffer, the registers are
+grouped by recursive bisection into levels whose fanout and span are given
+in the next table. The leaf span keeps every leaf net within 24 um, so that
+no leaf runs along the west edge's key pins.
+
+=============== ============ ====== ======= ======================================
+Level           Cell         Fanout Span    Count
+=============== ============ ====== ======= ======================================
+Trunk           BUFx24       1      120 um  2
+Top             BUFx24       4                1
+Upper           BUFx16f      4      400 um  4 and 13, in two levels
+Middle          BUFx12f      8      60 um   48, five of them behind the clock gates
+Leaf            BUFx8        16     24 um   303
+=============== ============ ====== ======= ======================================
+
+Each clock gate is upsized to ICGx4 and stands at the first upper level, in
+place of an upper buffer, and drives middle buffers of its own, so that its
+registers are seven stages from the port as well. The test clock mux's
+``clk`` input has a driver of its own beside the port, and the tree after
+the mux is built by OpenROAD's tree builder together with the rest of the
+``pclk`` tree.
+
+At the slow corner, with wire estimated on M5, the stages take 27, 51, 55,
+70, 48, 41 and 38 ps on the longest path, 337 ps in all, and the registers'
+arrivals span 295 to 362 ps before balancing. The balance step then pads each
+middle buffer whose registers arrive more than 15 ps ahead of the latest
+group with BUFx4f cells of about 18 ps each. On run 11's placement, after
+timing repair and legalization, the slow corner gave an insertion delay of
+348 ps (mean over the registers) and a skew of 56 ps (latest less earliest
+register) with a 20 ps window, against the limits of 350 ps and 60 ps. The clock wires are mostly
+routed on M6 and M7, whose resistance is below the M5 estimate, so the
+routed figures are expected to be lower. Every register clock pin sees at
+most 36 ps of slew at the slow corner, against the 60 ps that sign-off allows
+at the typical corner. The flow reports the slew at every corner after the
+tree is built, and sign-off judges it at the typical corner.
+
+7.3 SRAM clock branch
+---------------------
+
+The SRAM clock pins get a branch of their own, so that their wires load no
+net of the register tree. Each pair of neighbouring macros has a driver
+beside its clock pins, which take 25 fF each, fed by a chain of BUFx24
+repeaters every 100 um straight from a root beside the port. The far banks
+lie up to 400 um from the port, and an LVT branch reached them within 30 ps
+of their registers at the slow corner, so the branch alone is built in
+SLVT, about 40 cells. A chain of delay cells in front of each macro then sets
+its clock earlier than the registers that capture its read data. The read
+path from each macro gains that amount, and the address path, which has
+slack to give, loses it. The advance is sized to 135 ps at the slow corner,
+and must lie within a window of 30 to 175 ps at both corners. The window has
+these bounds.
 
 * Upper bound, 175 ps. At the fast corner the read data leaves 196 ps after
   the macro clock with the early derate. The capturing register needs it to
@@ -290,6 +381,29 @@ loses it. The window has these bounds.
   register's clock-to-output and shortest wire at the fast corner take about
   20 ps. A lead of at least 50 - 20 = 30 ps meets that hold without buffers
   on the 256 write data and address pins of every macro.
+
+The far banks still arrive only about 90 ps ahead of their registers at the
+slow corner with no delay cells, which leaves about 35 ps at the fast
+corner. The balance step therefore pads the middle buffers that feed a
+macro's capture registers up to the macro's arrival plus 100 ps at the slow
+corner, but never more than 10 ps past the latest group.
+
+7.4 Limits
+----------
+
+The tree is judged at the slow corner for skew and insertion delay and at
+all three corners for slew, in ``func`` and ``mbist``. In ``shift`` and
+``capture`` the tree runs at the tester's 10 ns, and only slew and the SRAM
+advance are judged. The next table gives the limits.
+
+=================================== ============ ==========================================
+Figure                              Limit        Reason
+=================================== ============ ==========================================
+Skew, latest less earliest register 60 ps        6% of the period, the uncertainty's double
+Insertion delay, mean               350 ps       seven stages of about 50 ps at SS
+Slew at register clock pins         60 ps at TT  sign-off's limit for ASAP7 clock pins
+SRAM clock advance                  30 to 175 ps the window above, at SS and FF
+=================================== ============ ==========================================
 
 8. Timing budgets
 =================

@@ -1,6 +1,6 @@
 # =============================================================================
 # backend.mk
-# Scan stitching, clock tree, routing, finishing and views
+# Scan stitching, clock tree, routing and finishing
 # =============================================================================
 
 # -----------------------------------------------------------------------------
@@ -13,7 +13,8 @@ FAST_ZIPPED            := AO_%VT_FF_nldm_211120 INVBUF_%VT_FF_nldm_220122 \
 export FAST_CELL_LIBS            := $(foreach v,$(FAST_VTS),\
                             $(foreach f,$(FAST_ZIPPED),$(BUILD_DIR)/lib/asap7sc7p5t_$(subst %,$(v),$(f)).lib) \
                             $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(v)VT_FF_nldm_220123.lib)
-export FAST_LIBS                 := $(FAST_CELL_LIBS) $(MACRO_LIBS)
+export SLVT_FAST_LIB             := $(BUILD_DIR)/lib/asap7sc7p5t_INVBUF_SLVT_FF_nldm_220122.lib
+export FAST_LIBS                 := $(FAST_CELL_LIBS) $(SLVT_FAST_LIB) $(MACRO_LIBS)
 
 # -----------------------------------------------------------------------------
 # 3 Scan stitching
@@ -32,12 +33,35 @@ export SCAN_ENABLE_LEAF_BUFFER   := BUFx4f_ASAP7_75t_L
 # -----------------------------------------------------------------------------
 
 export CLOCK_VT                  := L
+export TREE_LEAF_FANOUT          := 16
+export TREE_LEAF_SPAN            := 24
+export TREE_LEAF_CELL            := BUFx8
+export TREE_MIDDLE_FANOUT        := 8
+export TREE_MIDDLE_SPAN          := 60
+export TREE_MIDDLE_CELL          := BUFx12f
+export TREE_UPPER_FANOUT         := 4
+export TREE_UPPER_SPAN           := 400
+export TREE_UPPER_CELL           := BUFx16f
+export TREE_SRAM_FANOUT          := 2
+export TREE_SRAM_SPAN            := 40
+export TREE_SRAM_CELL            := BUFx16f
+export TREE_SRAM_STEP            := 100
+export TREE_SRAM_VT              := SL
+export TREE_TRUNK_CELL           := BUFx24
+export TREE_TRUNK_STEP           := 120
+export TREE_GATE_CELL            := ICGx4_ASAP7_75t_R
+export CLOCK_PAD_CELL            := BUFx4f_ASAP7_75t_L
+export CLOCK_PAD_PS              := 18
+export CLOCK_BALANCE_WINDOW      := 15
+export CLOCK_ADVANCE_FLOOR       := 100
+export CLOCK_ADVANCE_ALLOWANCE   := 10
 export CTS_CLUSTER_SIZE          := 16
 export CTS_CLUSTER_DIAMETER      := 40
 export SRAM_ADVANCE_TARGET       := 135
 export SRAM_ADVANCE_WINDOW       := 30 175
 export SRAM_DELAY_CELL           := BUFx2_ASAP7_75t_L
 export SRAM_DELAY_PS             := 35
+export SRAM_DRIVE_CELL           := BUFx4f_ASAP7_75t_L
 export SETUP_MARGIN              := 10
 export HOLD_MARGIN               := 15
 
@@ -61,7 +85,8 @@ export DETAIL_ROUTE_ITERATIONS   := 64
 # Each repair session times one corner in one mode, as sign-off does. The
 # hold margin is small because sign-off fails only a few port paths there.
 export ECO_SETUP_MODE            := func
-export ECO_HOLD_MODES            := capture shift func mbist
+export ECO_HOLD_MODES            := func mbist capture shift
+export ECO_RETIME_MODES          := func mbist
 export ECO_SLEW_MARGIN           := 5
 export ECO_HOLD_CORNERS          := slow fast
 export ECO_SETUP_MARGIN          := 25
@@ -69,25 +94,37 @@ export ECO_HOLD_MARGIN           := 5
 export ECO_INPUT_BUFFER          := BUFx2_ASAP7_75t_R
 export ECO_OUTPUT_BUFFER         := BUFx4_ASAP7_75t_R
 
+# Func and mbist repair hold first, aware of their setup. The test modes
+# come last and put their delay on the legs that func and mbist do not
+# time, at most this many buffers a leg.
+export ECO_TEST_MODES            := capture shift
+export ECO_HOLD_BUFFER           := BUFx2_ASAP7_75t_R
+export ECO_LEG_BUFFERS           := 6
+
 # -----------------------------------------------------------------------------
 # Stamps
 # -----------------------------------------------------------------------------
 
-CTS_SETTINGS    = $(CLOCK_VT) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(SRAM_ADVANCE_TARGET) \
-                  $(SRAM_ADVANCE_WINDOW) $(SRAM_DELAY_CELL) $(SRAM_DELAY_PS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(PLACE_DONT_USE)
+TREE_SETTINGS   = $(TREE_LEAF_FANOUT) $(TREE_LEAF_SPAN) $(TREE_LEAF_CELL) $(TREE_MIDDLE_FANOUT) $(TREE_MIDDLE_SPAN) \
+                  $(TREE_MIDDLE_CELL) $(TREE_UPPER_FANOUT) $(TREE_UPPER_SPAN) $(TREE_UPPER_CELL) $(TREE_TRUNK_CELL) \
+                  $(TREE_SRAM_FANOUT) $(TREE_SRAM_SPAN) $(TREE_SRAM_CELL) $(TREE_SRAM_STEP) $(TREE_SRAM_VT) \
+                  $(TREE_TRUNK_STEP) $(TREE_GATE_CELL) $(CLOCK_PAD_CELL) $(CLOCK_PAD_PS) $(CLOCK_BALANCE_WINDOW) $(CLOCK_ADVANCE_FLOOR) $(CLOCK_ADVANCE_ALLOWANCE)
+CTS_SETTINGS    = $(TREE_SETTINGS) $(CLOCK_VT) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(SRAM_ADVANCE_TARGET) \
+                  $(SRAM_ADVANCE_WINDOW) $(SRAM_DELAY_CELL) $(SRAM_DELAY_PS) $(SRAM_DRIVE_CELL) $(SETUP_MARGIN) $(HOLD_MARGIN) $(PLACE_DONT_USE)
 ROUTE_SETTINGS  = $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTE_ADJUSTMENTS) $(ROUTE_SLEW_MARGIN) $(ROUTE_CAP_MARGIN) \
                   $(CONGESTION_ITERATIONS) \
                   $(FILL_CELLS) $(DETAIL_ROUTE_ITERATIONS)
 ECO_SETTINGS    = $(ECO_SETUP_MODE) $(ECO_HOLD_MODES) $(ECO_HOLD_CORNERS) $(ECO_SLEW_MARGIN) $(ECO_SETUP_MARGIN) \
                   $(ECO_HOLD_MARGIN) $(ECO_INPUT_BUFFER) $(ECO_OUTPUT_BUFFER) \
+                  $(ECO_RETIME_MODES) $(ECO_TEST_MODES) $(ECO_HOLD_BUFFER) $(ECO_LEG_BUFFERS) \
                   $(PLACE_DONT_USE) $(ROUTE_SETTINGS)
 BACKEND_TCL     = flow/corners.tcl flow/reports.tcl
 
 $(STAMP)/scan_stitch.sha: FORCE $(BUILD_DIR)/3_2_global_place.odb flow/scan_stitch.py $(RTL_FILES)
 	$(call stamp,$(SCAN_CHAINS) $(SCAN_CHAIN_LIMIT) $(SCAN_BALANCE_PCT) $(SCAN_OUT_GATE) $(SCAN_ENABLE_GROUP))
 
-$(STAMP)/cts.sha: FORCE $(BUILD_DIR)/3_place.odb flow/cts.tcl flow/sram_clock.tcl $(BACKEND_TCL) \
-                  $(SDC_FILES) $(FAST_CELL_LIBS)
+$(STAMP)/cts.sha: FORCE $(BUILD_DIR)/3_place.odb flow/clock_tree.py flow/cts.tcl flow/sram_clock.tcl $(BACKEND_TCL) \
+                  $(SDC_FILES) $(FAST_LIBS)
 	$(call stamp,$(CTS_SETTINGS))
 
 $(STAMP)/route.sha: FORCE $(BUILD_DIR)/4_cts.odb flow/routing.tcl $(BACKEND_TCL) $(SDC_FILES)
@@ -111,20 +148,25 @@ $(BUILD_DIR)/3_3_scan_stitch.odb: $(STAMP)/scan_stitch.sha
 # 4 Clock tree and repair
 # -----------------------------------------------------------------------------
 
-.PHONY: cts route eco finish views signoff scan-sim reset-sim final-checks
+.PHONY: cts route eco finish signoff scan-sim reset-sim final-checks
 
 cts:    $(BUILD_DIR)/4_cts.odb
 route:  $(BUILD_DIR)/5_route.odb
 eco:    $(BUILD_DIR)/5_eco.odb
 finish: $(BUILD_DIR)/6_final.gds $(foreach m,func mbist shift capture,$(BUILD_DIR)/final/salvia_pcl_$(m).sdc)
-views:  $(BUILD_DIR)/final/salvia_pcl_slow.lib $(BUILD_DIR)/final/salvia_pcl_fast.lib
 
 $(BUILD_DIR)/4_cts.odb: $(STAMP)/cts.sha
 	@mkdir -p $(LOG)
+	$(OPENROAD_PY) flow/clock_tree.py 2>&1 | tee $(LOG)/4_0_clock_tree.log
 	CTS_STEP=tree    $(OPENROAD) -log $(LOG)/4_1_cts_tree.log flow/cts.tcl
-	CTS_STEP=sram    $(OPENROAD) -log $(LOG)/4_2_sram_clock.log flow/cts.tcl
+	CTS_STEP=balance $(OPENROAD) -log $(LOG)/4_2_cts_balance.log flow/cts.tcl
 	CTS_STEP=advance $(OPENROAD) -log $(LOG)/4_3_sram_advance.log flow/cts.tcl
 	CTS_STEP=repair  $(OPENROAD) -log $(LOG)/4_4_cts_repair.log flow/cts.tcl
+	@# Clock slew at every corner, skew, insertion and SRAM advance on wire
+	@# estimates, for the log; the final database is judged by final-checks.
+	python3 scripts/check_clock.py $@ --work $(BUILD_DIR)/reports/4_cts_clock_check \
+	    > $(BUILD_DIR)/reports/4_cts_clock_check.txt || true
+	grep -E "slew|skew|insertion|advance" $(BUILD_DIR)/reports/4_cts_clock_check.txt
 
 # -----------------------------------------------------------------------------
 # 5 Routing
@@ -148,10 +190,14 @@ $(BUILD_DIR)/5_eco.odb: $(STAMP)/eco.sha
 	        -log $(LOG)/5_3_2_eco_hold_$${mode}_$$corner.log flow/eco.tcl || exit 1; \
 	done; \
 	done
-	ECO_STEP=route $(OPENROAD) -log $(LOG)/5_3_3_eco_route.log flow/eco.tcl
+	for mode in $(ECO_RETIME_MODES); do \
+	    ECO_STEP=retime ECO_MODE=$$mode $(OPENROAD) -log $(LOG)/5_3_3_eco_retime_$$mode.log flow/eco.tcl || exit 1; \
+	done
+	ECO_STEP=route $(OPENROAD) -log $(LOG)/5_3_4_eco_route.log flow/eco.tcl
+	$(OPENROAD_PY) flow/picture.py 5_3_eco.odb runs/salvia_pcl_layout.png 2>&1 | tee $(LOG)/5_4_picture.log
 
 # -----------------------------------------------------------------------------
-# 6 Final database, GDS and hand-off views
+# 6 Final database and GDS
 # -----------------------------------------------------------------------------
 
 $(BUILD_DIR)/6_final.odb: $(STAMP)/finish.sha
@@ -164,18 +210,17 @@ $(BUILD_DIR)/final/salvia_pcl_%.sdc: $(BUILD_DIR)/6_final.odb
 # The layout is streamed with the platform's layer map from a technology
 # file whose LEF paths count from the DEF's folder, as KLayout reads them.
 # The kit ships no layout for its fakeram macros, which stay empty cells.
+CELL_GDS := $(foreach v,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(v)_220121a.gds)
+
 $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
 	    --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(BUILD_DIR)/klayout.lyt \
 	    --reference-dir $(BUILD_DIR) --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz \
 	    -rd design_name=$(DESIGN_NAME) -rd in_def=$(BUILD_DIR)/6_final.def \
-	    -rd in_files="$(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds" \
+	    -rd in_files="$(CELL_GDS)" \
 	    -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map= -rd seal_file= -rd out_file=$@ \
 	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOG)/6_3_gds.log
-
-$(BUILD_DIR)/final/salvia_pcl_%.lib: $(BUILD_DIR)/6_final.odb
-	FINISH_STEP=views CORNER=$* $(OPENROAD) -log $(LOG)/6_4_views_$*.log flow/finish.tcl
 
 # -----------------------------------------------------------------------------
 # Own checks and sign-off
@@ -201,12 +246,19 @@ final-checks: $(FINAL)
 	$(OPENROAD_PY) scripts/check_floorplan.py $(FINAL)
 	$(OPENROAD_PY) scripts/check_vt.py $(FINAL)
 	$(OPENROAD_PY) scripts/check_scan.py $(FINAL)
-	python3 scripts/check_clock.py $(FINAL) --spef build/signoff_full/parasitics --work build/checks/clock
+	python3 scripts/check_clock.py $(FINAL) --spef build/signoff_full/parasitics --work build/checks/clock_func \
+	    --sdc constraints/func.sdc
+	python3 scripts/check_clock.py $(FINAL) --spef build/signoff_full/parasitics --work build/checks/clock_mbist \
+	    --sdc constraints/mbist.sdc
+	python3 scripts/check_clock.py $(FINAL) --spef build/signoff_full/parasitics --work build/checks/clock_shift \
+	    --sdc constraints/shift.sdc --test-mode
+	python3 scripts/check_clock.py $(FINAL) --spef build/signoff_full/parasitics --work build/checks/clock_capture \
+	    --sdc constraints/capture.sdc --test-mode
 
 signoff:
-	$(MAKE) finish views
+	$(MAKE) finish handoff handoff-check
 	status=0; \
-	signoff run signoff/salvia_pcl.toml --out build/signoff_full || status=1; \
+	signoff run signoff/salvia_pcl.toml --record --out build/signoff_full || status=1; \
 	signoff run signoff/salvia_pcl.toml --only power,ir $(MBIST_POWER) --out build/signoff_ir_mbist || status=1; \
 	signoff run signoff/salvia_pcl.toml --only power,ir -D power_corner=SS --out build/signoff_ir_ss || true; \
 	$(MAKE) -k scan-sim reset-sim final-checks || status=1; \

@@ -17,7 +17,8 @@ export PLATFORM_DIR    := $(FLOW_HOME)/platforms/asap7
 export KIT_LIB_DIR     := $(PLATFORM_DIR)/lib/NLDM
 export TECH_LEF        := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export CELL_LEFS       := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
-                          $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+                          $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                          $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 export MACRO_NAMES     := fakeram7_64x256 fakeram7_2048x39 fakeram7_256x34
 export MACRO_LEFS      := $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)
 export MACRO_LIBS      := $(foreach m,$(MACRO_NAMES),$(KIT_LIB_DIR)/$(m).lib)
@@ -29,7 +30,10 @@ SLOW_ZIPPED            := AO_%VT_SS_nldm_211120 INVBUF_%VT_SS_nldm_220122 \
 export SLOW_CELL_LIBS  := $(foreach v,$(SLOW_VTS),\
                             $(foreach f,$(SLOW_ZIPPED),$(BUILD_DIR)/lib/asap7sc7p5t_$(subst %,$(v),$(f)).lib) \
                             $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(v)VT_SS_nldm_220123.lib)
-export SLOW_LIBS       := $(SLOW_CELL_LIBS) $(MACRO_LIBS)
+# The SRAM clock branch alone uses SLVT buffers (clock tree, plan section 7).
+# Synthesis maps to SLOW_CELL_LIBS only, so it never sees them.
+export SLVT_SLOW_LIB   := $(BUILD_DIR)/lib/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib
+export SLOW_LIBS       := $(SLOW_CELL_LIBS) $(SLVT_SLOW_LIB) $(MACRO_LIBS)
 
 # -----------------------------------------------------------------------------
 # 1 Synthesis

@@ -14,27 +14,31 @@ file mkdir $::env(BUILD_DIR)/reports
 # Clock tree
 # -----------------------------------------------------------------------------
 
+# The register tree of clk is built by flow/clock_tree.py from the register
+# map. The tree builder makes only the pclk side here: the test clock mux's
+# output and the nets behind the APB clock gates, listed by that script.
 if {$step eq "tree"} {
-    load_stage 3_place.odb $::env(FLOW_SDC)
-    set block [ord::get_db_block]
+    load_stage 4_0_clock_tree.odb $::env(FLOW_SDC)
     set_dont_use $::env(PLACE_DONT_USE)
 
     # Placed chains
+    set block [ord::get_db_block]
     for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
         if {[$block findInst scan_out_gate_$chain] eq "NULL"} {
             error "cts: 3_place.odb has no stitched scan chain $chain; run flow/scan_stitch.py before detailed placement"
         }
     }
 
-    # The tree builder would put the macros on a tree of their own, clocked
-    # about 150 ps ahead of their registers. They are hung on the register
-    # tree once it is built.
-    foreach inst [sram_macros] {
-        [$inst findITerm clk] disconnect
+    set listing [open $::env(BUILD_DIR)/pclk_nets.txt]
+    set nets [string trim [read $listing]]
+    close $listing
+    if {![llength $nets]} {
+        error "cts: no pclk nets listed by flow/clock_tree.py"
     }
 
     set vt $::env(CLOCK_VT)
     clock_tree_synthesis \
+        -clk_nets                     $nets \
         -root_buf                     BUFx12_ASAP7_75t_$vt \
         -buf_list                     [list BUFx4_ASAP7_75t_$vt BUFx8_ASAP7_75t_$vt BUFx12_ASAP7_75t_$vt] \
         -sink_clustering_enable \
@@ -47,46 +51,185 @@ if {$step eq "tree"} {
 }
 
 # -----------------------------------------------------------------------------
-# SRAM clock branch
+# Register tree balance
 # -----------------------------------------------------------------------------
 
-# The macros get a tree of their own, rooted beside the clk port, above
-# every branch of the register tree, and built in a session after the
-# register tree's, so that no register tree net
-# carries their wires. Macros hung on taps of the register tree (run 08)
-# put up to 150 um of wire on its upper nets, which made every register
-# 75 ps later and widened their spread from 74 to 180 ps.
-if {$step eq "sram"} {
+# Each middle buffer of the register tree feeds a group of registers. A group
+# whose mean arrival at the slow corner is more than the balance window ahead
+# of the latest group's gets pad buffers in front of it, up to that window.
+# The SRAM branch is built by then, so the step can also give the registers
+# around the far macros their advance.
+# Padding every group up to the latest would cost the window again in mean
+# insertion delay. The pads are an OpenDB edit, so they are made in a session
+# of their own (EST-0104).
+if {$step eq "balance"} {
     load_stage 4_1_cts_tree.odb $::env(FLOW_SDC)
     set block [ord::get_db_block]
-    set_dont_use $::env(PLACE_DONT_USE)
-    set vt $::env(CLOCK_VT)
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set pad_master [[ord::get_db] findMaster $::env(CLOCK_PAD_CELL)]
 
-    set port      [$block findBTerm clk]
-    set clock_net [$port getNet]
-    set box    [[lindex [$port getBPins] 0] getBBox]
-    set master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$vt]
-    set root   [odb::dbInst_create $block $master sram_clock_root]
-    set net    [odb::dbNet_create $block sram_clock]
-    $net setSigType CLOCK
-    $root setLocation [$box xMin] [$box yMin]
-    $root setPlacementStatus PLACED
-    [$root findITerm A] connect $clock_net
-    [$root findITerm Y] connect $net
-    foreach inst [sram_macros] {
-        [$inst findITerm clk] connect $net
+    proc group_registers {inst} {
+        set pins {}
+        foreach leaf [[[$inst findITerm Y] getNet] getITerms] {
+            if {![$leaf isInputSignal]} continue
+            foreach sink [[[[$leaf getInst] findITerm Y] getNet] getITerms] {
+                if {[$sink isInputSignal]} {
+                    lappend pins [get_pins "[[$sink getInst] getName]/[[$sink getMTerm] getName]"]
+                }
+            }
+        }
+        return $pins
     }
 
-    # The tree builder crashes placing dummy loads on this branch
-    # (TritonCTS::placeDummyCell), so it balances without them.
-    clock_tree_synthesis \
-        -clk_nets  sram_clock \
-        -dont_use_dummy_load \
-        -root_buf  BUFx16f_ASAP7_75t_$vt \
-        -buf_list  [list BUFx8_ASAP7_75t_$vt BUFx12_ASAP7_75t_$vt BUFx16f_ASAP7_75t_$vt] \
-        -repair_clock_nets
+    set groups [dict create]
+    foreach inst [$block getInsts] {
+        if {[string match clock_middle_* [$inst getName]]} {
+            dict set groups [$inst getName] [group_registers $inst]
+        }
+    }
 
-    write_stage 4_2_sram_clock.odb
+    # The test clock mux's driver feeds the APB registers, which the flow SDC
+    # clocks by clk as well as pclk, since test_mode is free. Their mean is
+    # padded to the register groups' mean, and they do not set the latest
+    # arrival: the tree after the mux is wider than the window, and paths
+    # between them and the clk registers need hold repair on either side.
+    set apb_registers {}
+    foreach pin [get_pins -hierarchical */CLK] {
+        set names [lmap clock [get_property $pin clocks] {get_property $clock name}]
+        if {[lsearch $names pclk] >= 0 && [lsearch $names clk] >= 0
+            && [string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            lappend apb_registers $pin
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {[string match clock_mux_driver_* [$inst getName]]} {
+            dict set groups [$inst getName] $apb_registers
+        }
+    }
+
+    set sources [dict create]
+    set chains  [dict create]
+    foreach name [dict keys $groups] {
+        set inst [$block findInst $name]
+        dict set sources $name [[$inst findITerm A] getNet]
+        dict set chains  $name {}
+    }
+    proc set_pads {name length} {
+        upvar 1 sources sources chains chains block block pad_master pad_master
+        foreach cell [dict get $chains $name] {
+            set output [[$cell findITerm Y] getNet]
+            odb::dbInst_destroy $cell
+            odb::dbNet_destroy $output
+        }
+        set inst [$block findInst $name]
+        set pin  [$inst findITerm A]
+        $pin disconnect
+        lassign [$inst getLocation] x y
+        set net   [dict get $sources $name]
+        set cells {}
+        for {set stage 0} {$stage < $length} {incr stage} {
+            set cell [odb::dbInst_create $block $pad_master clock_pad_${name}_$stage]
+            set next [odb::dbNet_create $block clock_pad_net_${name}_$stage]
+            $next setSigType CLOCK
+            $cell setLocation [expr {$x - [$pad_master getWidth] * ($stage + 1)}] $y
+            $cell setPlacementStatus PLACED
+            [$cell findITerm A] connect $net
+            [$cell findITerm Y] connect $next
+            lappend cells $cell
+            set net $next
+        }
+        $pin connect $net
+        dict set chains $name $cells
+    }
+
+    # The far banks' SRAM branch reaches them at most about 90 ps ahead of
+    # their registers at the slow corner, which leaves under 30 ps at the fast
+    # one. A group of which a quarter or more are one macro's capture
+    # registers is therefore padded up to the macro's arrival plus the advance
+    # floor, but never more than the advance allowance past the latest group,
+    # so that the skew stays within its limit. The write buffer, which
+    # captures a few bits of every macro, is left alone: padded, it took
+    # 4,300 hold buffers from the APB registers that feed it in test mode.
+    set floors [dict create]
+    set owner  [dict create]
+    dict for {name pins} $groups {
+        dict set floors $name 0.0
+        foreach pin $pins {
+            dict set owner [get_full_name $pin] $name
+        }
+    }
+    foreach inst [sram_macros] {
+        set floor [expr {[macro_arrival $inst slow] + $::env(CLOCK_ADVANCE_FLOOR)}]
+        set counts [dict create]
+        foreach pin [macro_registers $inst capture] {
+            set key [get_full_name $pin]
+            if {[dict exists $owner $key]} {
+                dict incr counts [dict get $owner $key]
+            }
+        }
+        dict for {name count} $counts {
+            if {4 * $count >= [llength [dict get $groups $name]]} {
+                dict set floors $name [expr {max([dict get $floors $name], $floor)}]
+            }
+        }
+    }
+
+    # Passes
+    set pad_delay $::env(CLOCK_PAD_PS)
+    for {set pass 0} {$pass <= 3} {incr pass} {
+        set means [dict create]
+        set all {}
+        foreach name [dict keys $groups] {
+            lassign [register_spread [dict get $groups $name] slow] mean low high
+            if {$mean eq {}} {
+                error "cts: no clk arrival at the registers of $name"
+            }
+            dict set means $name $mean
+            lappend all $low $high
+        }
+        set latest [tcl::mathfunc::max {*}[lmap name [dict keys $means] {
+            expr {[string match clock_mux_driver_* $name] ? 0.0 : [dict get $means $name]}
+        }]]
+        # The first pass's latest group is the reference, so that groups
+        # padded past it do not raise the target pass by pass.
+        if {$pass == 0} {
+            set reference $latest
+        }
+        set target [expr {$reference - $::env(CLOCK_BALANCE_WINDOW)}]
+        puts [format "cts: balance pass %d, registers %.1f to %.1f ps, group means %.1f to %.1f ps" $pass \
+                  [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] \
+                  [tcl::mathfunc::min {*}[dict values $means]] $latest]
+        if {$pass == 3} break
+        set changed 0
+        set register_means [lmap name [dict keys $means] {
+            if {[string match clock_mux_driver_* $name]} continue
+            dict get $means $name
+        }]
+        set middle [expr {[tcl::mathop::+ {*}$register_means] / [llength $register_means]}]
+        foreach name [dict keys $groups] {
+            set goal [expr {min($reference + $::env(CLOCK_ADVANCE_ALLOWANCE), max($target, [dict get $floors $name]))}]
+            if {[string match clock_mux_driver_* $name]} {
+                set goal $middle
+            }
+            set lag  [expr {$goal - [dict get $means $name]}]
+            set length [llength [dict get $chains $name]]
+            set extra [expr {$lag > 0 ? int($lag / $pad_delay) : ($lag < -$pad_delay ? -1 : 0)}]
+            if {$extra != 0 && $length + $extra >= 0} {
+                set_pads $name [expr {$length + $extra}]
+                incr changed
+            }
+        }
+        if {!$changed} break
+        estimate_parasitics -placement
+    }
+
+    set pads 0
+    foreach name [dict keys $chains] {
+        incr pads [llength [dict get $chains $name]]
+    }
+    puts "cts: $pads pad buffers in front of [dict size $groups] groups"
+    write_stage 4_1_cts_balance.odb
     exit
 }
 
@@ -100,12 +243,16 @@ if {$step eq "sram"} {
 # edit, so it is made in a session of its own (an edit in the session that
 # built a tree stops the parasitics estimate, EST-0104).
 if {$step eq "advance"} {
-    load_stage 4_2_sram_clock.odb $::env(FLOW_SDC)
+    load_stage 4_1_cts_balance.odb $::env(FLOW_SDC)
     set block [ord::get_db_block]
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
     set vt $::env(CLOCK_VT)
     set delay_master [[ord::get_db] findMaster $::env(SRAM_DELAY_CELL)]
+
+    # The macro's clock pin takes 25 fF, on which a BUFx2 gave 78 ps of slew
+    # at the typical corner, so the last cell of each chain is stronger.
+    set drive_master [[ord::get_db] findMaster $::env(SRAM_DRIVE_CELL)]
 
     set macro_clocks  [dict create]
     set launch_clocks [dict create]
@@ -122,7 +269,7 @@ if {$step eq "advance"} {
         dict set chains  [$inst getName] {}
     }
     proc set_chain {inst length} {
-        upvar 1 sources sources chains chains block block delay_master delay_master
+        upvar 1 sources sources chains chains block block delay_master delay_master drive_master drive_master
         set name [$inst getName]
         foreach cell [dict get $chains $name] {
             set output [[$cell findITerm Y] getNet]
@@ -136,7 +283,8 @@ if {$step eq "advance"} {
         set cells {}
         for {set stage 0} {$stage < $length} {incr stage} {
             set base [string map {. _ [ _ ] _ \\ {}} $name]
-            set cell [odb::dbInst_create $block $delay_master sram_delay_${base}_$stage]
+            set master [expr {$stage == $length - 1 ? $drive_master : $delay_master}]
+            set cell [odb::dbInst_create $block $master sram_delay_${base}_$stage]
             set next [odb::dbNet_create $block sram_delay_net_${base}_$stage]
             $next setSigType CLOCK
             $cell setLocation [expr {$x - [$delay_master getWidth] * ($stage + 1)}] $y

@@ -16,15 +16,17 @@ import sys
 # Targets
 # -----------------------------------------------------------------------------
 
-# The SRAM clock advance window is the plan's (clock tree section). Skew and
-# insertion delay are this check's own bounds for the slow corner, where the
-# tree is longest; the plan gives no figure for them.
+# The SRAM clock advance window, skew and insertion delay are the plan's
+# (clock tree section). Skew and insertion are judged for clk at the slow
+# corner, where the tree is longest, and the advance at the slow and fast
+# corners.
 ADVANCE_MINIMUM_PS  = 30.0
 ADVANCE_MAXIMUM_PS  = 175.0
-ADVANCE_CORNER      = "FF"
+ADVANCE_CORNERS     = ("SS", "FF")
 SKEW_MAXIMUM_PS     = 60.0
 INSERTION_MAXIMUM_PS = 350.0
 TREE_CORNER         = "SS"
+TREE_CLOCK          = "clk"
 CORNERS             = ("SS", "TT", "FF")
 FLAVOURS            = ("R", "L", "SL")
 FAMILIES            = (("AO", "211120"), ("OA", "211120"), ("SIMPLE", "211120"),
@@ -182,7 +184,9 @@ def run_session(arguments, libraries):
         parasitics = "\n".join(f"read_spef -corner {corner} {os.path.join(arguments.spef, corner + '.spef')}"
                                for corner in CORNERS)
     else:
-        parasitics = "estimate_parasitics -placement"
+        # The flow estimates clock wire on M5, as routed clock nets mostly
+        # run on M5 to M7; the kit's own clock estimate is 51 ohm/um.
+        parasitics = "set_wire_rc -clock -layer M5\nestimate_parasitics -placement"
     script = SESSION.format(corners=" ".join(CORNERS), liberty=liberty, database=arguments.database,
                             sdc=arguments.sdc, parasitics=parasitics, corner_list=" ".join(CORNERS))
     path = os.path.join(arguments.work, "check_clock.tcl")
@@ -214,6 +218,8 @@ def main():
     parser.add_argument("--sdc", default="constraints/func.sdc")
     parser.add_argument("--spef", help="folder with SS.spef, TT.spef and FF.spef")
     parser.add_argument("--work", default="build/checks/clock")
+    parser.add_argument("--test-mode", action="store_true",
+                        help="the SDC runs clk at the tester's period: skew and insertion are not judged")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                             "platforms", "asap7"))
     arguments = parser.parse_args()
@@ -271,7 +277,12 @@ def main():
         mean = sum(values) / len(values)
         skew = max(values) - min(values)
         figure = f"{skew:.1f} ps over {len(values)} registers, insertion {mean:.1f} ps (mean)"
-        if corner == TREE_CORNER:
+        if corner == TREE_CORNER and clock != TREE_CLOCK:
+            print(f"note  {clock} at {corner}: {figure}; skew and insertion are limits of the 1 GHz clock only")
+        elif corner == TREE_CORNER and arguments.test_mode:
+            print(f"note  {clock} at {corner}: {figure}; skew and insertion are limits of the 1 GHz modes "
+                  f"and are not judged with the tester's clock")
+        elif corner == TREE_CORNER:
             report(f"{clock} skew at {corner}", skew <= SKEW_MAXIMUM_PS, f"{figure}, skew at most {SKEW_MAXIMUM_PS:g} ps")
             report(f"{clock} insertion at {corner}", mean <= INSERTION_MAXIMUM_PS,
                    f"{mean:.1f} ps (at most {INSERTION_MAXIMUM_PS:g} ps)")
@@ -281,7 +292,7 @@ def main():
     # SRAM clock advance
     if len(macros) != 22:
         report("SRAM clock pins timed", False, f"{len(macros)} of 22 macros have a clock latency")
-    advances = []
+    advances = {corner: [] for corner in ADVANCE_CORNERS}
     for macro, latencies in sorted(macros.items()):
         for (clock, corner), latency in latencies.items():
             pins = registers.get((clock, corner), {})
@@ -290,12 +301,15 @@ def main():
                 report(f"registers around {macro}", False, "none found")
                 continue
             advance = sum(near) / len(near) - latency
-            if corner == ADVANCE_CORNER:
-                advances.append((advance, macro))
-    if advances:
-        low = min(advances)
-        high = max(advances)
-        report(f"SRAM clock advance at {ADVANCE_CORNER}",
+            if corner in advances:
+                advances[corner].append((advance, macro))
+    for corner, values in advances.items():
+        if not values:
+            report(f"SRAM clock advance at {corner}", False, "no macro timed")
+            continue
+        low = min(values)
+        high = max(values)
+        report(f"SRAM clock advance at {corner}",
                low[0] >= ADVANCE_MINIMUM_PS and high[0] <= ADVANCE_MAXIMUM_PS,
                f"{low[0]:.1f} ps ({low[1]}) to {high[0]:.1f} ps ({high[1]}), "
                f"window {ADVANCE_MINIMUM_PS:g} to {ADVANCE_MAXIMUM_PS:g} ps")
