@@ -8,12 +8,19 @@ returns the winning rule and its 20-bit action ten cycles later. It is one
 flat ASAP7 block, `salvia_pcl`, with 22 SRAM macros, a broadcast March C-
 memory BIST, 16 scan chains, and tables loaded and tested over APB.
 
-![Layout of salvia_pcl](runs/salvia_pcl_route.png)
+![Layout of salvia_pcl](runs/salvia_pcl_layout.png)
 
-The picture shows the final block of run 11, whose fill covers every free
-site: the four 2048x39 tables in the south-west, twelve rule banks in the north and four in the south-east, each
-pair facing a 26 um channel that holds its compare logic, and the band across
-the middle that carries the key copies and the priority reduction.
+The picture shows the placement of run 11 (commit 9edb149) after its ECO and
+before fill, drawn by the flow's picture script at 3 pixels per um. Macros are
+slate blue with their pin edge in orange, and standard cells are shaded by
+density in 2 um bins, from pale where rows are sparse to dark red where they
+are full. The four 2048x39 tables stand in the south-west, twelve rule banks
+in the north and four in the south-east, each pair of banks facing a 26 um
+channel (green outline) that holds its compare logic, with a keep-out (blue
+hatching) at its mouth. The band across the middle carries the key copies and
+the priority reduction. The signal pins are the black bars on the die edge,
+with keys on the west, results on the east beside the band, and APB, test,
+clocks and resets on the south.
 
 ## 1. Status
 
@@ -74,6 +81,8 @@ changes.
 | `make floorplan` | outline, macros, pins, taps and power grid |
 | `make place` | scan flops, global and detailed placement |
 | `make signoff` | every stage to GDS (from nothing in a clean checkout, or the stages whose inputs changed), then `signoff run`, IR in mbist and at SS, and the project's own scripts |
+| `make handoff` | the hand-off views of section 8 of the integration notes, from the final database into `build/flow/handoff/` |
+| `make handoff-check` | reads the hand-off views as chip integration would, and fails on a missed port budget or on corner views out of order |
 | `make ci` | the test command, which `.ci/run` calls after installing what it needs: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` and the own checks with their failing inputs |
 
 The project needs the machine's `signoff` command (the sign-off of record;
@@ -89,6 +98,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `rtl/` | the RTL, one module per file |
 | `tb/` | the self-checking testbench and the SRAM models with their fault-injection package |
 | `model/` | the reference model, its unit tests and the generator of `tests/cases/` |
+| `tests/` | the generated test cases, the own checks' failing inputs and the equivalence proof of the surviving MBIST mutant |
 | `constraints/` | one SDC per mode (`func`, `mbist`, `shift`, `capture`) and the flow's SDC |
 | `flow/` | synthesis, floorplan, power grid, placement, scan, clock tree, routing and finishing scripts |
 | `scripts/` | the project's own checks: floorplan, scan, threshold voltage share, clock, scan shift and reset simulations |
@@ -100,20 +110,18 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 The following were found by the runs, by probes on the design or by
 reasoning, and are not yet closed.
 
-- Two mutants survive the bench. The inverted bit 1 of the MBIST wait counter
-  gives the same wait from every load, and a formal comparison of the engine
-  with and without it found no output difference. The lost reset of a bank's
-  read enable adds one SRAM read in the first cycle of a core reset, which
-  shows only with `test_mode` at 0 and `scan_en` at 1, a combination that the
-  interface does not define. Both checks still pass their bars (29 of 30 and
-  19 of 20).
-- The bench accepts either outcome of the reset synchronizer for a key at the
-  third `clk` edge after `rst_n` rises, but RTL simulation resolves it one
-  way only, so the late outcome is covered by the specification and not by a
-  simulation.
-- Each rule bank holds about 2,300 cells at synthesis against the plan's
-  1,300, so the block has about 53,000 cells at synthesis against the
-  estimate of 35,000. The outline, set by area, stays close to the plan.
+- One mutant survives the bench, the inverted bit 1 of the MBIST wait
+  counter, and the sign-off check still counts it because its own proof does
+  not decide (29 of 30 against a bar of 26). `tests/mutant_equivalence/prove.sh`
+  proves by temporal induction that no output of the engine changes (run 15).
+  The mutant gives the same wait only from an odd load, and the equivalence
+  holds because all four loads that the RTL makes are odd.
+- The bench never moves `scan_en`, because the scan chains exist only in the
+  layout, so the assertions on its rules judge a constant input (run 12).
+- The collar registers hold their reset values in the bench's test mode, so
+  no assertion covers them as sources of the flow's bypass exception, and the
+  READ_DATA check of the bypass skips a table read when a lookup of another
+  row came between (run 12).
 - The own clock script's skew and insertion limits (60 and 350 ps) are the
   project's, not the specification's. The tree misses both (69.3 and
   419.6 ps at SS in run 10); the register tree has about ten buffer levels.
