@@ -14,7 +14,8 @@ second reading of the plan after the first fixes.
 
 The last column names the testbench run (``+test=NAME``) or the flow run that
 covers each case. It records where a case is checked, not a result. Results
-are kept with the runs.
+are kept with the runs. Only the runs and checks of sign-off count as
+coverage, and a case that none of them checks is marked as not covered.
 
 2. Findings
 ===========
@@ -38,8 +39,8 @@ first, serious ones before lesser ones, and those of the second reading last.
      - Either reset clears both toggles and both synchronizers, each side
        stays in reset until it has seen the other's copy, and each reset
        lasts at least 80 ns.
-     - ``+test=resets``, each reset alone in every cycle of a command's
-       transfer, then a command, with the tables read back
+     - ``+test=reset_sweep``, each reset alone in every cycle of a
+       command's transfer, then a command, with the tables read back
    * - With keys in every cycle, MBIST start reaches the core at cycle s.
        Keys s-4 to s-1 still read banks and second-level tables while the
        engine drives the collars, and leave with ``res_valid`` = 1 and another
@@ -50,8 +51,10 @@ first, serious ones before lesser ones, and those of the second reading last.
        and counts keys from the command, takes the collars only after the
        last accepted key has read its bank, and gives them back before keys
        are accepted again.
-     - ``+test=mbist`` and ``+test=access``, both started under full
-       traffic with every accepted key checked and every refused key counted
+     - ``+test=mbist``, MBIST started under full traffic with every
+       accepted key checked and every refused key counted, and
+       ``+test=mbist_resets``, initialization started under full traffic
+       with every key checked
    * - The kit's 64x256 view is an empty stub, and the other views OR each
        write into the old word, so March C- element ⇑(r1,w0) leaves ones and
        a fault-free design fails. Power-up X cannot be cleared, and disabled
@@ -73,30 +76,33 @@ first, serious ones before lesser ones, and those of the second reading last.
      - Serious
      - The bank field is ``$clog2(BANKS)`` bits, and the tree and the fail
        register are sized from ``BANKS``. The implemented value stays 16.
-     - Elaboration and synthesis at ``BANKS`` = 12 and 18
+     - Not covered. No run elaborates or synthesises the RTL at a
+       ``BANKS`` other than 16, and sign-off builds only that value.
    * - The north bank array draws about 3 W/mm2. Scaling 2.7% at 1.6 W/mm2
        for one feed point per bump gives 5 to 5.7% there, over the 3% limit
        in ``func`` and ``mbist``.
      - Serious
      - Feed points spread over each bump pad (about 2.5% over the array),
-       denser M8 and M9 straps over the banks, and the IR budget taken from
-       the array's density.
-     - Signoff run, IR in ``func`` and ``mbist``, with the drop map over
-       the bank array
+       the core's M8 and M9 straps unbroken over the banks (run 13), and the
+       IR budget taken from the array's density.
+     - Signoff run, IR at TT in ``func`` and ``mbist``, with the place of
+       each net's worst drop. No drop map is drawn.
    * - Six banks of about 1,300 cells each put 1,000 to 1,400 um2 into a
        16 um channel with 1,685 um2 of rows inside the halos, 62 to 83% full,
        facing 3,126 M4 pins and the write bus.
      - Serious
      - Channels of 26 um taken from the north-west region, with their row
        density held below 60% at global placement.
-     - Global placement and global route of the first floorplan, with the
-       floorplan check's channel densities and the congestion map
+     - Floorplan check on the final database, bank channel widths and
+       row densities, and the flow's global route, which stops on overflow
    * - The regions closed only at zero clearance
        (166.6 + 38 + 140.4 = 345 um).
      - Lesser
      - Both macro groups are flush with their edges, and the band takes the
        rest, at least 25 um.
-     - Floorplan check in CI
+     - Macro placement, which stops the floorplan on a band under 25 um,
+       and the floorplan check on the final database. Neither checks that
+       the groups are flush with their edges.
    * - The slack of the bank read path (edge 6 to 7) was overstated.
      - Lesser
      - Restated as about 300 ps after 370 ps of compare logic and setup.
@@ -124,12 +130,14 @@ first, serious ones before lesser ones, and those of the second reading last.
    * - The 256x34 Liberty gives about 2.8 mW, above its 1.5 mW estimate.
      - Lesser
      - Each macro counts at the higher of the two.
-     - Signoff run, IR in ``func`` and ``mbist``
+     - Signoff run, power and IR in ``func`` and ``mbist``
    * - The SRAM clock advance had no bounds. Beyond 175 ps the read data
        breaks hold at FF.
      - Lesser
      - A window of 30 to 175 ps, derived in the specification.
-     - Signoff run, hold at FF in ``func`` and ``mbist``
+     - Clock check on the final database in all four modes, SRAM clock
+       advance within 30 to 175 ps at SS and FF, and the signoff run's
+       hold at FF in ``func`` and ``mbist``
    * - Case analysis on the engine's select register stops at the collar
        registers, so both sides of each collar mux are timed in both modes.
      - Lesser
@@ -145,12 +153,15 @@ first, serious ones before lesser ones, and those of the second reading last.
      - Lesser
      - The flow's constraints leave ``scan_en`` and ``test_mode`` free, and
        sign-off's mode files hold them.
-     - Flow through global placement in CI, no unconstrained endpoint
+     - Signoff run, constrained check in all four modes, ``shift`` with
+       ``scan_en`` held at 1. Not covered for the flow's own constraints,
+       which no run checks for unconstrained endpoints.
    * - An APB reset cleared the write buffer under a slot already in the
        pipeline.
      - Lesser
      - A launched access completes with its word and address held.
-     - ``+test=resets``, APB reset in each cycle of a write
+     - ``+test=reset_sweep``, APB reset in each cycle of a write's
+       transfer
    * - Keys are ignored for two edges after ``rst_n`` rises, and the outcome
        in that window was unstated.
      - Lesser
@@ -160,14 +171,17 @@ first, serious ones before lesser ones, and those of the second reading last.
      - Lesser
      - The typical corner for sign-off, with the slow corner given in the
        run record.
-     - Signoff run, IR, and its run record
+     - Signoff run, IR at TT in ``func`` and ``mbist``, and the IR run at
+       SS in ``func``, whose verdict sign-off does not count
    * - A command written while the previous one still waits for an empty
        slot under continuous keys overwrites the staging under it, and APB
        has no way to know when a command has finished.
      - Serious
      - Commands are posted and set a busy bit. Writes to the command and
        staging registers while busy end with ``apb_slverr`` and no effect.
-     - ``+test=access``
+     - ``+test=access``, writes and reads posted under continuous keys
+       with busy read back, and ``+test=resets``, command and staging
+       writes refused with ``apb_slverr`` while busy
    * - An APB reset during initialization leaves the core writing zeros
        while STATUS shows nothing running, and a core reset during MBIST
        leaves tables that neither hold data nor are known to be invalid.
@@ -176,14 +190,16 @@ first, serious ones before lesser ones, and those of the second reading last.
        continue through an APB reset with busy still readable. A core reset
        aborts them, and ``tables_valid`` stays 0 until an initialization
        completes.
-     - ``+test=resets`` and ``+test=mbist``
+     - ``+test=mbist_resets``, each reset during an initialization and
+       during MBIST
    * - ``rst_n`` rises just before a ``clk`` edge, the first synchronizer
        flop resolves late, and the pipeline leaves reset one edge later, so
        a key at the promised third edge is lost.
      - Serious
      - The fourth edge is guaranteed, and a key at the third edge may be
        accepted or ignored. The testbench accepts both.
-     - ``+test=resets``
+     - ``+test=resets``, a release in each outcome of the synchronizer
+       under keys in every cycle
    * - The SRAMs hung on taps of the register tree loaded its upper nets
        with long wires, and the register arrivals spread from 74 to 180 ps
        at SS.
@@ -191,7 +207,9 @@ first, serious ones before lesser ones, and those of the second reading last.
      - The SRAMs are clocked from a branch of their own, rooted at the clk
        port, with a chain of delay cells for each macro sized to the
        advance window.
-     - Run 09 and the clock script on the final database
+     - Clock check on the final database in all four modes, register skew
+       and insertion at SS in ``func`` and ``mbist`` and SRAM clock advance
+       at SS and FF, and the signoff run's clocks check
    * - The VSS bump lattice started 50 um in from the lower left corner,
        leaving the bank array's far corner 52 um from a VSS bump, and the
        M8 and M9 straps missed 9 of the 24 VSS pads.
@@ -199,4 +217,6 @@ first, serious ones before lesser ones, and those of the second reading last.
      - Straps 2 um wide at 10.8 um on M8 and M9, and the bump array centred
        on the block. The integration notes state the condition on the
        chip's bump map.
-     - Signoff run, IR, in func and mbist (run 09)
+     - Signoff run, IR at TT in ``func`` and ``mbist`` with the bump array
+       centred, and again with each rail's lattice at its worst offset
+       found in run 13 (``make ir-offset``).

@@ -148,7 +148,7 @@ $(BUILD_DIR)/3_3_scan_stitch.odb: $(STAMP)/scan_stitch.sha
 # 4 Clock tree and repair
 # -----------------------------------------------------------------------------
 
-.PHONY: cts route eco finish signoff scan-sim reset-sim final-checks
+.PHONY: cts route eco finish signoff ir-offset scan-sim reset-sim final-checks
 
 cts:    $(BUILD_DIR)/4_cts.odb
 route:  $(BUILD_DIR)/5_route.odb
@@ -242,6 +242,23 @@ MBIST_POWER := -D power_run=test=mbist -D power_mode=mbist \
                -D power_from=mbist_window_start_ns -D power_to=mbist_window_end_ns
 FINAL       := $(BUILD_DIR)/6_final.odb
 
+# IR with each rail's bump lattice at its worst offset from the centred array
+# (run 13): the top row of bumps just off the die's north edge. func and
+# mbist at TT are judged; SS is recorded only.
+IR_OFFSET_SOURCES := $(BUILD_DIR)/ir_offset_sources.toml
+IR_OFFSET         := -D sources=$(IR_OFFSET_SOURCES)
+
+ir-offset: $(FINAL)
+	$(OPENROAD_PY) scripts/power_sources.py $(BUILD_DIR)/2_floorplan.odb $(IR_OFFSET_SOURCES) \
+	    --offset-vdd 12.5 30.5 --offset-vss 12.5 5.5
+	status=0; \
+	signoff run signoff/salvia_pcl.toml --only power,ir $(IR_OFFSET) --out build/signoff_ir_offset || status=1; \
+	signoff run signoff/salvia_pcl.toml --only power,ir $(IR_OFFSET) $(MBIST_POWER) \
+	    --out build/signoff_ir_offset_mbist || status=1; \
+	signoff run signoff/salvia_pcl.toml --only power,ir $(IR_OFFSET) -D power_corner=SS \
+	    --out build/signoff_ir_offset_ss || true; \
+	exit $$status
+
 final-checks: $(FINAL)
 	$(OPENROAD_PY) scripts/check_floorplan.py $(FINAL)
 	$(OPENROAD_PY) scripts/check_vt.py $(FINAL)
@@ -261,5 +278,6 @@ signoff:
 	signoff run signoff/salvia_pcl.toml --record --out build/signoff_full || status=1; \
 	signoff run signoff/salvia_pcl.toml --only power,ir $(MBIST_POWER) --out build/signoff_ir_mbist || status=1; \
 	signoff run signoff/salvia_pcl.toml --only power,ir -D power_corner=SS --out build/signoff_ir_ss || true; \
+	$(MAKE) ir-offset || status=1; \
 	$(MAKE) -k scan-sim reset-sim final-checks || status=1; \
 	exit $$status

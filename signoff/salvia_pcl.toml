@@ -3,7 +3,7 @@
 # Sign-off configuration of the salvia_pcl block
 # =============================================================================
 
-include = ["signoff/salvia_pcl.limits.toml", "signoff/salvia_pcl.sources.toml"]
+include = ["signoff/salvia_pcl.limits.toml", "$sources"]
 design  = "design.json"
 
 # -----------------------------------------------------------------------------
@@ -12,7 +12,8 @@ design  = "design.json"
 
 # The flow's netlist from synthesis, before scan, and its finished layout.
 # The layout's folder is a variable, so that a run can judge a database built
-# in another folder (-D layout=FOLDER).
+# in another folder (-D layout=FOLDER). The feed points are one too, so that
+# the IR runs at the worst bump offset can give their own (-D sources=FILE).
 [vars]
 layout       = "build/flow"
 power_run    = "test=workload"
@@ -20,6 +21,7 @@ power_mode   = "func"
 power_from   = "workload_start_ns"
 power_to     = "workload_end_ns"
 power_corner = "TT"
+sources      = "signoff/salvia_pcl.sources.toml"
 
 [files]
 synth = "build/flow/1_synth.v"
