@@ -69,7 +69,7 @@ export HOLD_MARGIN               := 15
 # 5 Routing
 # -----------------------------------------------------------------------------
 
-export FILL_CELLS                := $(foreach v,R L,FILLERxp5_ASAP7_75t_$(v) FILLER_ASAP7_75t_$(v) \
+export FILL_CELLS                := $(foreach v,R L SL,FILLERxp5_ASAP7_75t_$(v) FILLER_ASAP7_75t_$(v) \
                                       DECAPx1_ASAP7_75t_$(v) DECAPx2_ASAP7_75t_$(v) DECAPx4_ASAP7_75t_$(v) \
                                       DECAPx6_ASAP7_75t_$(v) DECAPx10_ASAP7_75t_$(v))
 export ROUTE_ADJUSTMENTS         := M2 0.25 M3 0.25 M4 0.25 M5 0.10 M6 0.10 M7 0.10
