@@ -148,7 +148,7 @@ $(BUILD_DIR)/3_3_scan_stitch.odb: $(STAMP)/scan_stitch.sha
 # 4 Clock tree and repair
 # -----------------------------------------------------------------------------
 
-.PHONY: cts route eco finish signoff ir-offset scan-sim reset-sim final-checks
+.PHONY: cts route eco finish signoff scan-sim reset-sim final-checks
 
 cts:    $(BUILD_DIR)/4_cts.odb
 route:  $(BUILD_DIR)/5_route.odb
@@ -248,18 +248,21 @@ FINAL       := $(BUILD_DIR)/6_final.odb
 IR_OFFSET_SOURCES := $(BUILD_DIR)/ir_offset_sources.toml
 IR_OFFSET         := -D sources=$(IR_OFFSET_SOURCES)
 
-ir-offset: $(FINAL)
-	$(OPENROAD_PY) scripts/power_sources.py $(BUILD_DIR)/2_floorplan.odb $(IR_OFFSET_SOURCES) \
+$(IR_OFFSET_SOURCES): $(FINAL)
+	$(OPENROAD_PY) scripts/power_sources.py $(BUILD_DIR)/2_floorplan.odb $@ \
 	    --offset-vdd 12.5 30.5 --offset-vss 12.5 5.5
-	status=0; \
-	signoff run signoff/salvia_pcl.toml --only power,ir $(IR_OFFSET) --out build/signoff_ir_offset || status=1; \
-	signoff run signoff/salvia_pcl.toml --only power,ir $(IR_OFFSET) $(MBIST_POWER) \
-	    --out build/signoff_ir_offset_mbist || status=1; \
-	signoff run signoff/salvia_pcl.toml --only power,ir $(IR_OFFSET) -D power_corner=SS \
-	    --out build/signoff_ir_offset_ss || true; \
-	exit $$status
 
-final-checks: $(FINAL)
+ir-offset-func: $(IR_OFFSET_SOURCES)
+	signoff run signoff/salvia_pcl.toml --only power,ir $(IR_OFFSET) --out build/signoff_ir_offset
+
+ir-offset-mbist: $(IR_OFFSET_SOURCES)
+	signoff run signoff/salvia_pcl.toml --only power,ir $(IR_OFFSET) $(MBIST_POWER) --out build/signoff_ir_offset_mbist
+
+ir-offset-ss: $(IR_OFFSET_SOURCES)
+	signoff run signoff/salvia_pcl.toml --only power,ir $(IR_OFFSET) -D power_corner=SS \
+	    --out build/signoff_ir_offset_ss || true
+
+final-checks: signoff-full
 	$(OPENROAD_PY) scripts/check_floorplan.py $(FINAL)
 	$(OPENROAD_PY) scripts/check_vt.py $(FINAL)
 	$(OPENROAD_PY) scripts/check_scan.py $(FINAL)
@@ -274,10 +277,20 @@ final-checks: $(FINAL)
 
 signoff:
 	$(MAKE) finish handoff handoff-check
-	status=0; \
-	signoff run signoff/salvia_pcl.toml --record --out build/signoff_full || status=1; \
-	signoff run signoff/salvia_pcl.toml --only power,ir $(MBIST_POWER) --out build/signoff_ir_mbist || status=1; \
-	signoff run signoff/salvia_pcl.toml --only power,ir -D power_corner=SS --out build/signoff_ir_ss || true; \
-	$(MAKE) ir-offset || status=1; \
-	$(MAKE) -k scan-sim reset-sim final-checks || status=1; \
-	exit $$status
+	$(MAKE) -k -j 8 $(SIGNOFF_RUNS)
+
+# Each sign-off run has its own output folder, so they run side by side. The
+# clock check reads the main run's parasitics.
+SIGNOFF_RUNS := signoff-full ir-mbist ir-ss ir-offset-func ir-offset-mbist ir-offset-ss \
+                scan-sim reset-sim final-checks
+
+.PHONY: signoff-full ir-mbist ir-ss ir-offset-func ir-offset-mbist ir-offset-ss
+
+signoff-full: $(FINAL)
+	signoff run signoff/salvia_pcl.toml --record --out build/signoff_full
+
+ir-mbist: $(FINAL)
+	signoff run signoff/salvia_pcl.toml --only power,ir $(MBIST_POWER) --out build/signoff_ir_mbist
+
+ir-ss: $(FINAL)
+	signoff run signoff/salvia_pcl.toml --only power,ir -D power_corner=SS --out build/signoff_ir_ss || true
