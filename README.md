@@ -122,18 +122,17 @@ reasoning, and are not yet closed.
   no assertion covers them as sources of the flow's bypass exception, and the
   READ_DATA check of the bypass skips a table read when a lookup of another
   row came between (run 12).
-- The own clock script's skew and insertion limits (60 and 350 ps) are the
-  project's, not the specification's. The tree misses both (69.3 and
-  419.6 ps at SS in run 10); the register tree has about ten buffer levels.
+- The SRAM clock branch reaches the far north-east banks (4 and 5), about
+  400 um from the `clk` port, only some 85 ps ahead of their registers at
+  SS, which leaves about 30 ps at FF, the bottom of the window. Three trees
+  were tried for it (run 16): LVT chains, chains from the register trunk and
+  SLVT chains with the registers around those banks padded later.
 - The ECO's incremental detailed route visits the whole die in its first
   iterations, so each ECO costs about 45 minutes however small it is.
-- The flow judges clock slew at SS only, while sign-off limits it at TT, and
-  one leaf wire broke that limit in run 10.
-- Hold repair in one mode's session can take setup slack from another
-  mode's paths: after the capture session at SS, func setup in the ECO's
-  own view fell from 27.2 to 4.5 ps in run 11.
-- The IR figures rest on an assumed bump map, centred on the block; with
-  the VSS lattice offset as in run 08 the drop was 4.35%.
+- The IR figures rest on a bump map with each rail's bumps on a 50 um
+  lattice; the worst offset of each lattice that the chip may give is run
+  by `make signoff` (run 13 found it), but positions between the 12.5 um
+  steps were not searched.
 - The flow's constraints leave `test_mode` free and time the SRAM read bypass
   at the capture clock's ten cycles; the sign-off modes time the bypass in
   capture only.
