@@ -82,15 +82,17 @@ export DETAIL_ROUTE_ITERATIONS   := 64
 # 5.3 Post-route repair
 # -----------------------------------------------------------------------------
 
-# Each repair session times one corner in one mode, as sign-off does. The
-# hold margin is small because sign-off fails only a few port paths there.
+# Each repair session times one corner in one mode, as sign-off does. Its
+# parasitics are the routed database's before the ECO, and sign-off read the
+# SRAM address holds at FF 12 ps worse than the session did (run 17), so
+# hold is repaired with 20 ps to spare.
 export ECO_SETUP_MODE            := func
 export ECO_HOLD_MODES            := func mbist capture shift
 export ECO_RETIME_MODES          := func mbist
 export ECO_SLEW_MARGIN           := 5
 export ECO_HOLD_CORNERS          := slow fast
 export ECO_SETUP_MARGIN          := 25
-export ECO_HOLD_MARGIN           := 5
+export ECO_HOLD_MARGIN           := 20
 export ECO_INPUT_BUFFER          := BUFx2_ASAP7_75t_R
 export ECO_OUTPUT_BUFFER         := BUFx4_ASAP7_75t_R
 
