@@ -279,17 +279,20 @@ final-checks: signoff-full
 
 signoff:
 	$(MAKE) finish handoff handoff-check
+	rm -f build/signoff_full.failed
 	$(MAKE) -k -j 8 $(SIGNOFF_RUNS)
+	test ! -e build/signoff_full.failed
 
 # Each sign-off run has its own output folder, so they run side by side. The
-# clock check reads the main run's parasitics.
+# clock check reads the main run's parasitics, so it runs after the main run
+# whatever its verdict, which the recipe judges at the end.
 SIGNOFF_RUNS := signoff-full ir-mbist ir-ss ir-offset-func ir-offset-mbist ir-offset-ss \
                 scan-sim reset-sim final-checks
 
 .PHONY: signoff-full ir-mbist ir-ss ir-offset-func ir-offset-mbist ir-offset-ss
 
 signoff-full: $(FINAL)
-	signoff run signoff/salvia_pcl.toml --record --out build/signoff_full
+	signoff run signoff/salvia_pcl.toml --record --out build/signoff_full || touch build/signoff_full.failed
 
 ir-mbist: $(FINAL)
 	signoff run signoff/salvia_pcl.toml --only power,ir $(MBIST_POWER) --out build/signoff_ir_mbist

@@ -308,6 +308,11 @@ proc delay_leg {name margin} {
     global leg_buffers
     set block  [ord::get_db_block]
     set master [[ord::get_db] findMaster $::env(ECO_HOLD_BUFFER)]
+
+    # An output port's hold is the port buffer's, left to the bare-port step.
+    if {![llength [get_pins -quiet $name]]} {
+        return 0
+    }
     set pin    [get_pins $name]
     set iterm  [sta::sta_to_db_pin $pin]
     lassign [$iterm getAvgXY] found x y
