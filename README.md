@@ -10,7 +10,7 @@ memory BIST, 16 scan chains, and tables loaded and tested over APB.
 
 ![Layout of salvia_pcl](runs/salvia_pcl_layout.png)
 
-The picture shows the placement of run 11 (commit 9edb149) after its ECO and
+The picture shows the placement of run 17 (commit 142f59d) after its ECO and
 before fill, drawn by the flow's picture script at 3 pixels per um. Macros are
 slate blue with their pin edge in orange, and standard cells are shaded by
 density in 2 um bins, from pale where rows are sparse to dark red where they
@@ -24,49 +24,51 @@ clocks and resets on the south.
 
 ## 1. Status
 
-The block is not signed off. The last run (run 11, commit 9edb149) ended
-SIGNOFF OPEN: 26 checks passed, and one check, clocks, is open on its
-pending row. One clock pin has 82.1 ps of slew at TT against ASAP7's 60 ps.
-The project's own clock script also misses its skew and insertion limits and
-the SRAM advance window at one macro by 2.3 ps. Every open item stands in
-`signoff/pending` with its figure and cause. The RTL is frozen at commit
-2d9f940, and the outline at 231.498 x 347.490 um of core.
-
-Run 10 was the first `make signoff` from a clean checkout (commit 59772f3,
-SIGNOFF FAIL with 22 checks passed). Run 11 took the corrected ECO stage
-through the same steps in that checkout, and its figures below come from
-it. The build from commit 7089770 onward has not itself been repeated from
-an empty folder.
+The block is not signed off. Run 17, a `make signoff` from an empty build
+folder (commit 142f59d, sign-off steps at be30b59), ended SIGNOFF FAIL: 26
+checks passed and slack failed on three hold endpoints at FF, 7.3 ps short,
+at bank 1's SRAM address pins. The new clock tree closed sign-off's clock
+check (30.7 ps of clock-pin slew at TT against 60) and the plan's skew and
+insertion limits (55.9 and 332.4 ps against 60 and 350). The project's own
+clock check still fails on the SRAM clock advance at FF, 3.0 to 18.0 ps at
+bank 1 against the plan's 30 ps. Commit d6e92e7 raises the ECO's hold
+margin to 20 ps; its run on run 17's routed database is not yet recorded.
+The open items stand in `signoff/pending` with their figures and causes.
+The RTL is frozen at commit 2d9f940, and the outline at
+231.498 x 347.490 um of core.
 
 The table below gives each target of the specification with the measured
 figure, the run that produced it and the commit of that run.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Lookups per microsecond | 1000 | 1000 | signoff bench, `+test=workload` | 9edb149 |
-| Latency, input valid to result | at most 11 cycles | 10 | signoff bench, `+test=workload` | 9edb149 |
-| MBIST run time | at most 25,000 cycles | 20,488 (20,720 from COMMAND to idle) | signoff bench, `+test=mbist` | 9edb149 |
-| MBIST on all 22 macros | every pass flag | pass, one stuck bit fails exactly its macro | bench `+test=mbist` | 2e75e34 |
-| Line and branch coverage | 90% | 99.8% and 99.7% | runs/11_eco_signoff.rst | 9edb149 |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | runs/11_eco_signoff.rst | 9edb149 |
-| Utilization | 56% at freeze | 55.9% at freeze, 57.7% routed | floorplan, runs/11_eco_signoff.rst | b1759a3, 9edb149 |
-| Scan chains | 16, at most 700, within 2% | 16 of 250 or 251, 0.4% apart | runs/03_clock_tree.rst | 06a5f07 |
-| Setup WNS at SS, func and mbist | 0 ps | +3.3 ps and +26.7 ps | runs/11_eco_signoff.rst | 9edb149 |
-| Hold WNS, every mode at SS, TT and FF | 0 ps | +3.9 ps (func, FF) | runs/11_eco_signoff.rst | 9edb149 |
-| Slew, capacitance, port buffers | Liberty's and the SDC's | pass | runs/11_eco_signoff.rst | 9edb149 |
-| Port skew | 50 ps | 39.9 ps | runs/11_eco_signoff.rst | 9edb149 |
-| Clock-pin slew at TT | 60 ps | 82.1 ps at one pin (open) | runs/11_eco_signoff.rst | 9edb149 |
-| Router faults, DRC and LVS | none | 0, 0, pass | runs/11_eco_signoff.rst | 9edb149 |
-| Gate-level simulation, equivalence, crossings | every run and point | pass | runs/11_eco_signoff.rst | 9edb149 |
-| Static IR drop, func, TT | 3% per rail | VDD 1.70%, VSS 2.18% (estimate) | runs/11_eco_signoff.rst | 9edb149 |
-| Static IR drop, mbist, TT | 3% per rail | VDD 1.59%, VSS 2.16% (estimate) | runs/11_eco_signoff.rst | 9edb149 |
-| Static IR drop, func, SS | recorded | VDD 1.82%, VSS 2.67% (estimate) | runs/11_eco_signoff.rst | 9edb149 |
-| Power, workload | 120 to 150 mW expected | 119.7 mW (estimate) | runs/11_eco_signoff.rst | 9edb149 |
-| Scan shift through every chain, final netlist | 16 chains | pass, 4,001 flops | runs/11_eco_signoff.rst | 9edb149 |
-| Four-state reset simulation | no unknown control output | pass, 2,000 samples | runs/11_eco_signoff.rst | 9edb149 |
-| SLVT share | at most 25% of cells | 0% | runs/11_eco_signoff.rst | 9edb149 |
-| SRAM clock advance at FF | 30 to 175 ps | 27.7 to 103.3 ps (open at bank 5) | runs/11_eco_signoff.rst | 9edb149 |
-| Clock skew and insertion at SS (own limits 60 and 350 ps) | | 69.3 ps, 419.6 ps (open) | runs/11_eco_signoff.rst | 9edb149 |
+| Lookups per microsecond | 1000 | 1000 | run 17, bench `+test=workload` | 142f59d |
+| Latency, input valid to result | at most 11 cycles | 10 | run 17, bench `+test=workload` | 142f59d |
+| MBIST run time | at most 25,000 cycles | 20,488 (20,720 from COMMAND to idle) | run 17, bench `+test=mbist` | 142f59d |
+| MBIST on all 22 macros | every pass flag | pass, one stuck bit per macro type fails exactly its macro | run 17, bench and gate-level `+test=mbist` | 142f59d |
+| Line and branch coverage | 90% | 99.8% and 99.7% | run 17 | 142f59d |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | run 17 | 142f59d |
+| Utilization | 56% at freeze | 55.9% at freeze, 57.7% routed | floorplan, run 17 | b1759a3, 142f59d |
+| Scan chains | 16, at most 700, within 2% | 16 of 250 or 251, 0.4% apart | run 17 | 142f59d |
+| Setup WNS at SS, func and mbist | 0 ps | +17.0 ps | run 17 | 142f59d |
+| Hold WNS, every mode at SS, TT and FF | 0 ps | -7.3 ps at FF, 3 endpoints (open) | run 17 | 142f59d |
+| Slew, capacitance, port buffers | Liberty's and the SDC's | pass | run 17 | 142f59d |
+| Clock-pin slew at TT | 60 ps | 30.7 ps | run 17 | 142f59d |
+| Router faults, DRC and LVS | none | 0, 0, pass | run 17 | 142f59d |
+| Gate-level simulation, equivalence, crossings | every run and point | pass | run 17 | 142f59d |
+| Static IR drop, func and mbist, TT, bumps centred | 3% per rail | VDD 1.50% and 1.47%, VSS 1.01% and 0.94% (estimate) | run 17 | 142f59d |
+| Static IR drop, func and mbist, TT, worst bump offset | 3% per rail | VDD 2.14% and 2.13%, VSS 1.43% and 1.38% (estimate) | run 17 | 142f59d |
+| Static IR drop, func, SS | recorded | VDD 1.74%, VSS 1.16%; 2.61% and 1.66% at the worst offset (estimate) | run 17 | 142f59d |
+| Power, workload | 120 to 150 mW expected | 121.6 mW (estimate) | run 17 | 142f59d |
+| Scan shift through every chain, final netlist | 16 chains | pass, 4,001 flops | run 17 | 142f59d |
+| Four-state reset simulation | no unknown control output | pass, 2,000 samples | run 17 | 142f59d |
+| SLVT share | at most 25% of cells | 0.1% | run 17 | 142f59d |
+| Clock skew and insertion at SS | plan's 60 and 350 ps | 55.9 ps, 332.4 ps | run 17 | 142f59d |
+| SRAM clock advance, SS and FF | plan's 30 to 175 ps | SS 50.8 to 144.3 ps; FF 3.0 ps at bank 1 (open) | run 17 | 142f59d |
+
+The records of runs 12 to 17 in `runs/` give the bench changes, the IR at
+the worst bump offset, the hand-off views, the mutant proof, the clock tree
+trials and the run of record.
 
 ## 2. Building
 
