@@ -9,3 +9,6 @@ synth,,,,,,5871.0,022e12a
 5_route,-51.4,-196.6,-12.2,0,0,,8c69b78
 5_eco,-5.7,,-32.7,0,0,6919.2,59772f3
 5_eco,3.3,0.0,3.9,0,0,6923.4,9edb149
+4_cts,5.5,0.0,-34.6,,,6926.9,142f59d
+5_1_global_route,11.3,0.0,-32.0,0,,,142f59d
+5_eco,17.0,,-7.3,0,0,6962.5,142f59d
