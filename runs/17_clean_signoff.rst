@@ -124,7 +124,34 @@ their M5 estimate, as in run 11, while the SLVT chains to the far banks did
 not gain as much, so the advance at banks 1, 4 and 5 fell by up to 34 ps
 from the tree stage's estimate.
 
-5. Not checked
+5. MBIST
+========
+
+The bench's ``+test=mbist`` ran on the RTL and, in sign-off's gatesim
+check, on the synthesized and final netlists with the bench's own SRAM
+models, from three random starts and from all ones. Every run reported the
+same figures and no error.
+
+=============================== ============ ============================= =========
+Netlist                         Runs         MBIST_CYCLES, COMMAND to idle Errors
+=============================== ============ ============================= =========
+RTL                             1            20,488, 20,720                0
+Synthesized                     4            20,488, 20,720                0
+Final (run 17)                  4            20,488, 20,720                0
+=============================== ============ ============================= =========
+
+Each run starts MBIST under full key traffic and reads STATUS and
+MBIST_FAIL over APB, expecting pass and a fail register of zero. It then
+plants one stuck bit in one macro of each type (bank 9, a 64x256; the port
+source first-level table, a 256x34; the stage-one extension table, a
+2048x39), runs MBIST for each and expects MBIST_FAIL to hold exactly that
+macro's bit. Five more runs plant faults in the macros whose index has bit k
+set, for k of 0 to 4, so that any two fail flags swapped would show. The
+bench compares each register read with its expectation and counts a
+mismatch as an error; the figures above are those its logs print. The
+per-macro flags themselves are not printed.
+
+6. Not checked
 ==============
 
 The release bars (``--release``) were not run, since the verdict failed.
