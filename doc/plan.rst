@@ -350,8 +350,8 @@ group with BUFx4f cells of about 18 ps each. On run 11's placement, after
 timing repair and legalization, the slow corner gave an insertion delay of
 348 ps (mean over the registers) and a skew of 56 ps (latest less earliest
 register) with a 20 ps window, against the limits of 350 ps and 60 ps. The clock wires are mostly
-routed on M6 and M7, whose resistance is below the M5 estimate, so the
-routed figures are expected to be lower. Every register clock pin sees at
+routed on M6 and M7, whose resistance is below the M5 estimate, and run 17
+routed gave 55.9 ps of skew and 332.4 ps of insertion delay. Every register clock pin sees at
 most 36 ps of slew at the slow corner, against the 60 ps that sign-off allows
 at the typical corner. The flow reports the slew at every corner after the
 tree is built, and sign-off judges it at the typical corner.
@@ -386,7 +386,10 @@ The far banks still arrive only about 90 ps ahead of their registers at the
 slow corner with no delay cells, which leaves about 35 ps at the fast
 corner. The balance step therefore pads the middle buffers that feed a
 macro's capture registers up to the macro's arrival plus 100 ps at the slow
-corner, but never more than 10 ps past the latest group.
+corner, but never more than 10 ps past the latest group. Routed, the
+register tree gained more from the upper layers than the SLVT chains did,
+and run 17 left bank 1 only 3.0 to 18.0 ps ahead at the fast corner, under
+the window; this stays open.
 
 7.4 Limits
 ----------
