@@ -12,3 +12,4 @@ synth,,,,,,5871.0,022e12a
 4_cts,5.5,0.0,-34.6,,,6926.9,142f59d
 5_1_global_route,11.3,0.0,-32.0,0,,,142f59d
 5_eco,17.0,,-7.3,0,0,6962.5,142f59d
+5_eco,2.5,,10.9,0,0,7072.2,b625223

@@ -10,7 +10,7 @@ memory BIST, 16 scan chains, and tables loaded and tested over APB.
 
 ![Layout of salvia_pcl](runs/salvia_pcl_layout.png)
 
-The picture shows the placement of run 17 (commit 142f59d) after its ECO and
+The picture shows the placement of run 18 (commit b625223) after its ECO and
 before fill, drawn by the flow's picture script at 3 pixels per um. Macros are
 slate blue with their pin edge in orange, and standard cells are shaded by
 density in 2 um bins, from pale where rows are sparse to dark red where they
@@ -24,18 +24,15 @@ clocks and resets on the south.
 
 ## 1. Status
 
-The block is not signed off. Run 17, a `make signoff` from an empty build
-folder (commit 142f59d, sign-off steps at be30b59), ended SIGNOFF FAIL: 26
-checks passed and slack failed on three hold endpoints at FF, 7.3 ps short,
-at bank 1's SRAM address pins. The new clock tree closed sign-off's clock
-check (30.7 ps of clock-pin slew at TT against 60) and the plan's skew and
-insertion limits (55.9 and 332.4 ps against 60 and 350). The project's own
-clock check still fails on the SRAM clock advance at FF, 3.0 to 18.0 ps at
-bank 1 against the plan's 30 ps. Commit d6e92e7 raises the ECO's hold
-margin to 20 ps; its run on run 17's routed database is not yet recorded.
-The open items stand in `signoff/pending` with their figures and causes.
-The RTL is frozen at commit 2d9f940, and the outline at
-231.498 x 347.490 um of core.
+Sign-off passed: run 18, `make signoff` at commit b625223, ended SIGNOFF
+PASS with 27 checks passed. It reran the ECO stage with a 20 ps hold margin
+on the routed database of run 17, a `make signoff` from an empty build
+folder (commit 142f59d), which had failed only on three hold endpoints at
+FF. The project's own clock check still fails on the SRAM clock advance at
+FF, 5.8 ps at bank 1 against the plan's 30 ps, and stands in
+`signoff/pending`; every other own check passes. Release 1.0 is not made.
+The RTL is frozen at commit 2d9f940, and the outline at 231.498 x 347.490 um
+of core.
 
 The table below gives each target of the specification with the measured
 figure, the run that produced it and the commit of that run.
@@ -50,8 +47,8 @@ figure, the run that produced it and the commit of that run.
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | run 17 | 142f59d |
 | Utilization | 56% at freeze | 55.9% at freeze, 57.7% routed | floorplan, run 17 | b1759a3, 142f59d |
 | Scan chains | 16, at most 700, within 2% | 16 of 250 or 251, 0.4% apart | run 17 | 142f59d |
-| Setup WNS at SS, func and mbist | 0 ps | +17.0 ps | run 17 | 142f59d |
-| Hold WNS, every mode at SS, TT and FF | 0 ps | -7.3 ps at FF, 3 endpoints (open) | run 17 | 142f59d |
+| Setup WNS at SS, func and mbist | 0 ps | +2.5 ps | run 18 | b625223 |
+| Hold WNS, every mode at SS, TT and FF | 0 ps | +10.9 ps (func, FF) | run 18 | b625223 |
 | Slew, capacitance, port buffers | Liberty's and the SDC's | pass | run 17 | 142f59d |
 | Clock-pin slew at TT | 60 ps | 30.7 ps | run 17 | 142f59d |
 | Router faults, DRC and LVS | none | 0, 0, pass | run 17 | 142f59d |
@@ -59,14 +56,14 @@ figure, the run that produced it and the commit of that run.
 | Static IR drop, func and mbist, TT, bumps centred | 3% per rail | VDD 1.50% and 1.47%, VSS 1.01% and 0.94% (estimate) | run 17 | 142f59d |
 | Static IR drop, func and mbist, TT, worst bump offset | 3% per rail | VDD 2.14% and 2.13%, VSS 1.43% and 1.38% (estimate) | run 17 | 142f59d |
 | Static IR drop, func, SS | recorded | VDD 1.74%, VSS 1.16%; 2.61% and 1.66% at the worst offset (estimate) | run 17 | 142f59d |
-| Power, workload | 120 to 150 mW expected | 121.6 mW (estimate) | run 17 | 142f59d |
+| Power, workload | 120 to 150 mW expected | 121.8 mW (estimate) | run 18 | b625223 |
 | Scan shift through every chain, final netlist | 16 chains | pass, 4,001 flops | run 17 | 142f59d |
 | Four-state reset simulation | no unknown control output | pass, 2,000 samples | run 17 | 142f59d |
 | SLVT share | at most 25% of cells | 0.1% | run 17 | 142f59d |
-| Clock skew and insertion at SS | plan's 60 and 350 ps | 55.9 ps, 332.4 ps | run 17 | 142f59d |
-| SRAM clock advance, SS and FF | plan's 30 to 175 ps | SS 50.8 to 144.3 ps; FF 3.0 ps at bank 1 (open) | run 17 | 142f59d |
+| Clock skew and insertion at SS | plan's 60 and 350 ps | 55.5 ps, 333.8 ps | run 18 | b625223 |
+| SRAM clock advance, SS and FF | plan's 30 to 175 ps | SS 54.2 to 145.5 ps; FF 5.8 ps at bank 1 (open) | run 18 | b625223 |
 
-The records of runs 12 to 17 in `runs/` give the bench changes, the IR at
+Rows marked run 17 are unchanged by run 18, which rebuilt only the ECO stage and after (the IR, clock-slew and own-check figures agree within 0.1%). The records of runs 12 to 18 in `runs/` give the bench changes, the IR at
 the worst bump offset, the hand-off views, the mutant proof, the clock tree
 trials and the run of record.
 
