@@ -264,18 +264,20 @@ ir-offset-ss: $(IR_OFFSET_SOURCES)
 	signoff run signoff/salvia_pcl.toml --only power,ir $(IR_OFFSET) -D power_corner=SS \
 	    --out build/signoff_ir_offset_ss || true
 
+# Every check runs whatever the one before it gave, and the recipe fails at
+# the end if any failed.
+CLOCK_CHECK := python3 scripts/check_clock.py $(FINAL) --spef build/signoff_full/parasitics
+
 final-checks: signoff-full
-	$(OPENROAD_PY) scripts/check_floorplan.py $(FINAL)
-	$(OPENROAD_PY) scripts/check_vt.py $(FINAL)
-	$(OPENROAD_PY) scripts/check_scan.py $(FINAL)
-	python3 scripts/check_clock.py $(FINAL) --spef build/signoff_full/parasitics --work build/checks/clock_func \
-	    --sdc constraints/func.sdc
-	python3 scripts/check_clock.py $(FINAL) --spef build/signoff_full/parasitics --work build/checks/clock_mbist \
-	    --sdc constraints/mbist.sdc
-	python3 scripts/check_clock.py $(FINAL) --spef build/signoff_full/parasitics --work build/checks/clock_shift \
-	    --sdc constraints/shift.sdc --test-mode
-	python3 scripts/check_clock.py $(FINAL) --spef build/signoff_full/parasitics --work build/checks/clock_capture \
-	    --sdc constraints/capture.sdc --test-mode
+	status=0; \
+	$(OPENROAD_PY) scripts/check_floorplan.py $(FINAL) || status=1; \
+	$(OPENROAD_PY) scripts/check_vt.py $(FINAL) || status=1; \
+	$(OPENROAD_PY) scripts/check_scan.py $(FINAL) || status=1; \
+	$(CLOCK_CHECK) --work build/checks/clock_func --sdc constraints/func.sdc || status=1; \
+	$(CLOCK_CHECK) --work build/checks/clock_mbist --sdc constraints/mbist.sdc || status=1; \
+	$(CLOCK_CHECK) --work build/checks/clock_shift --sdc constraints/shift.sdc --test-mode || status=1; \
+	$(CLOCK_CHECK) --work build/checks/clock_capture --sdc constraints/capture.sdc --test-mode || status=1; \
+	exit $$status
 
 signoff:
 	$(MAKE) finish handoff handoff-check
@@ -289,10 +291,15 @@ signoff:
 SIGNOFF_RUNS := signoff-full ir-mbist ir-ss ir-offset-func ir-offset-mbist ir-offset-ss \
                 scan-sim reset-sim final-checks
 
-.PHONY: signoff-full ir-mbist ir-ss ir-offset-func ir-offset-mbist ir-offset-ss
+.PHONY: signoff-full release ir-mbist ir-ss ir-offset-func ir-offset-mbist ir-offset-ss
 
 signoff-full: $(FINAL)
 	signoff run signoff/salvia_pcl.toml --record --out build/signoff_full || touch build/signoff_full.failed
+
+# The release bars, on the run of record's database after its sign-off run
+# has written the figures that the record check compares.
+release: $(FINAL)
+	signoff run signoff/salvia_pcl.toml --release --out build/signoff_release
 
 ir-mbist: $(FINAL)
 	signoff run signoff/salvia_pcl.toml --only power,ir $(MBIST_POWER) --out build/signoff_ir_mbist

@@ -46,6 +46,30 @@ if {$step eq "tree"} {
         -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
         -repair_clock_nets
 
+    # Wide SRAM branch
+    # The branch runs up to 400 um from the port in 100 um segments. Routed at
+    # minimum width, mostly on M5, each segment's wire took about 30 ps at
+    # every corner while its repeater took 20, so the far banks kept only
+    # 5.8 ps of advance at FF (run 18). The root and repeater nets are routed
+    # at the kit's next legal width, with the spacing that width needs, which
+    # cuts their resistance about five times.
+    create_ndr -name sram_clock_wide \
+        -width   {M4:M5 0.120 M6:M7 0.160} \
+        -spacing {M4:M7 0.072}
+    set wide 0
+    foreach net [$block getNets] {
+        if {[regexp {^sram_clock_(root|repeater_[0-9]+_[0-9]+)_net$} [$net getName]]} {
+            assign_ndr -ndr sram_clock_wide -net [$net getName]
+            incr wide
+        }
+    }
+    set rule [$block findNonDefaultRule sram_clock_wide]
+    set layer [[ord::get_db_tech] findLayer M5]
+    if {!$wide || [[$rule getLayerRule $layer] getWidth] != [ord::microns_to_dbu 0.120]} {
+        error "cts: the wide rule is not on the SRAM branch"
+    }
+    puts "cts: $wide SRAM branch nets on the wide rule"
+
     write_stage 4_1_cts_tree.odb
     exit
 }
