@@ -386,10 +386,19 @@ The far banks still arrive only about 90 ps ahead of their registers at the
 slow corner with no delay cells, which leaves about 35 ps at the fast
 corner. The balance step therefore pads the middle buffers that feed a
 macro's capture registers up to the macro's arrival plus 100 ps at the slow
-corner, but never more than 10 ps past the latest group. Routed, the
-register tree gained more from the upper layers than the SLVT chains did,
-and run 17 left bank 1 only 3.0 to 18.0 ps ahead at the fast corner, under
-the window; this stays open.
+corner, but never more than 10 ps past the latest group.
+
+Routed at minimum width, mostly on M5, each 100 um segment of the branch
+took 20 to 30 ps of wire delay at every corner, about as much as its
+repeater at the fast corner. Wire delay does not shrink at FF, so the far
+banks kept only 5.8 ps of advance there in run 18. The root and repeater
+nets are therefore routed on a non-default rule at the kit's next legal
+width, 0.120 um on M4 and M5 and 0.160 um on M6 and M7, with 72 nm of
+spacing, which cuts their resistance about five times. The tree steps'
+wire estimate does not see the rule, so the delay chains are sized as
+before and the routed branch arrives earlier than estimated, most at the
+far banks. Scaled parasitics of run 18 put the gain at about 40 ps at both
+corners for the far banks (run 19).
 
 7.4 Limits
 ----------
