@@ -51,11 +51,13 @@ if {$step eq "tree"} {
     # minimum width, mostly on M5, each segment's wire took about 30 ps at
     # every corner while its repeater took 20, so the far banks kept only
     # 5.8 ps of advance at FF (run 18). The root and repeater nets are routed
-    # at the kit's next legal width, with the spacing that width needs, which
-    # cuts their resistance about five times.
+    # at the kit's next legal width on M5 to M7, with the spacing that width
+    # needs, which cuts their resistance about five times. M4 keeps the
+    # minimum width: wide on M4, the pin-access vias from M3 left
+    # non-rectangular M4 shapes that the router could not clear (run 20).
     create_ndr -name sram_clock_wide \
-        -width   {M4:M5 0.120 M6:M7 0.160} \
-        -spacing {M4:M7 0.072}
+        -width   {M5 0.120 M6:M7 0.160} \
+        -spacing {M5:M7 0.072}
     set wide 0
     foreach net [$block getNets] {
         if {[regexp {^sram_clock_(root|repeater_[0-9]+_[0-9]+)_net$} [$net getName]]} {
