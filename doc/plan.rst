@@ -393,8 +393,11 @@ took 20 to 30 ps of wire delay at every corner, about as much as its
 repeater at the fast corner. Wire delay does not shrink at FF, so the far
 banks kept only 5.8 ps of advance there in run 18. The root and repeater
 nets are therefore routed on a non-default rule at the kit's next legal
-width, 0.120 um on M4 and M5 and 0.160 um on M6 and M7, with 72 nm of
-spacing, which cuts their resistance about five times. The tree steps'
+width, 0.120 um on M5 and 0.160 um on M6 and M7, with 72 nm of spacing,
+which cuts their resistance about five times. M4, which carries only the
+short pieces by the pins, keeps the minimum width, because a wide M4 wire
+met the pin-access vias in shapes that the kit's rectangle-only rule
+forbids (run 20). The tree steps'
 wire estimate does not see the rule, so the delay chains are sized as
 before and the routed branch arrives earlier than estimated, most at the
 far banks. Scaled parasitics of run 18 put the gain at about 40 ps at both

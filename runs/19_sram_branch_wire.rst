@@ -84,12 +84,13 @@ Detailed route violations           0            0
 =================================== ============ ============
 
 Commit ca2dcf9 writes the rule as layer ranges with values and stops the
-tree step unless the rule's M5 width is on the branch. The routed effect of
-the rule is measured by the run of record, run 20.
+tree step unless the rule's M5 width is on the branch. Run 20 routed that
+rule and stopped on M4 (its record), and commit 25f55e8 keeps M4 at
+minimum width.
 
 4. Not checked
 ==============
 
-The wide rule itself was not routed before run 20, so its detailed-route and
-DRC behaviour were first seen there. The scaled parasitics of section 2 are
+The wide rule itself was not routed in this run, so its detailed-route and
+DRC behaviour were first seen in run 20. The scaled parasitics of section 2 are
 an estimate; the extracted capacitance of a 0.120 um wire was not measured.
