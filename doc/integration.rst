@@ -14,9 +14,10 @@ registers are specified in the Salvia-PCL interface document, and the
 floorplan and clocking in the Salvia-PCL specification.
 
 This datasheet gives what chip integration needs to place, connect, time,
-feed and test the block. Every figure measured on the layout comes from
-run 11 (commit 9edb149), and every figure of the hand-off views from run 14,
-which read the views of that layout.
+feed and test the block. The clock and power figures come from run 18
+(commit b625223), the last run that passed sign-off, and the pin and scan
+chain figures from run 11 (commit 9edb149). Every figure of the hand-off views comes from run 14, which read the
+views of run 11's layout.
 
 2. Outline and pins
 ===================
@@ -146,7 +147,8 @@ so every chain shifts and captures on ``clk``.
 The block is timed with 30 ps of setup and 10 ps of hold uncertainty on
 both clocks in every mode, and with 5% on-chip variation on cells and wires
 and 10% on the SRAM macros. The mean insertion delay of ``clk`` at the slow
-corner was 419.6 ps in run 11, as measured by the project's clock script.
+corner was 333.8 ps in run 18, with 55.5 ps from the earliest to the latest
+register, as measured by the project's clock script.
 
 3.2 Resets
 ----------
@@ -235,13 +237,24 @@ square over the block, with the bump's pad wholly on the block's M9. Where
 each lattice lies within its pitch depends on the chip, so run 13 moved each
 rail's lattice in steps of 12.5 um and to the offsets that push its top row
 off the block. On the grid of run 11 the worst offsets left a rail with no
-bump over the north row of banks, and the drop reached 4.48% on VSS and
-3.51% on VDD at TT, over the specification's 3%, so that layout needs the
-array as assumed. With the banks' own M8 and M9 straps left out, so
-that the core's straps run unbroken over the bank array, the same offsets
-gave at most 2.38% at TT (VDD, in func and in mbist). A sparser bump map
-must repeat the analysis, because the bank array draws about twice the
-block's mean power density.
+bump over the north row of banks, and the drop reached 4.48% on VSS. The
+banks' own M8 and M9 straps were then left out, so that the core's straps
+run unbroken over the bank array, and every sign-off run since analyses the
+worst offsets along with the centred array. A sparser bump map must repeat
+the analysis, because the bank array draws about twice the block's mean
+power density.
+
+The static drop of run 18 is given in the next table for each rail against
+the specification's 3%, with the workload's power in each mode. The SS rows
+are recorded only.
+
+============ ====== ============ ============= ============= ============= =============
+Mode         Corner Power        VDD, centred  VSS, centred  VDD, offset   VSS, offset
+============ ====== ============ ============= ============= ============= =============
+``func``     TT     121.8 mW     1.50%         1.01%         2.14%         1.43%
+``mbist``    TT     119.3 mW     1.47%         0.94%         2.13%         1.38%
+``func``     SS     117.8 mW     1.74%         1.16%         2.61%         1.66%
+============ ====== ============ ============= ============= ============= =============
 
 Each SRAM macro is counted at the higher of its specification
 estimate (5 mW for 64x256, 3 mW for 2048x39, 1.5 mW for 256x34 at 1 GHz) and
