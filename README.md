@@ -30,9 +30,17 @@ on the routed database of run 17, a `make signoff` from an empty build
 folder (commit 142f59d), which had failed only on three hold endpoints at
 FF. The project's own clock check still fails on the SRAM clock advance at
 FF, 5.8 ps at bank 1 against the plan's 30 ps, and stands in
-`signoff/pending`; every other own check passes. Release 1.0 is not made.
-The RTL is frozen at commit 2d9f940, and the outline at 231.498 x 347.490 um
-of core.
+`signoff/pending`; every other own check passes. The block is therefore not
+signed off as a whole, and release 1.0 is not made.
+
+Since run 18 the flow routes the SRAM clock branch's long nets on a wide
+rule, which cuts their wire delay, the cause of the small advance at FF
+(run 19). Its first full run, run 20, stopped in detailed routing on six
+violations where the wide rule met the pin-access vias on M4, and the rule
+now leaves M4 at minimum width (commit 25f55e8). No run of the current flow
+has reached sign-off yet, so every figure below comes from the flow of runs
+17 and 18. The RTL is frozen at commit 2d9f940, and the outline at 231.498
+x 347.490 um of core.
 
 The table below gives each target of the specification with the measured
 figure, the run that produced it and the commit of that run.
@@ -63,9 +71,9 @@ figure, the run that produced it and the commit of that run.
 | Clock skew and insertion at SS | plan's 60 and 350 ps | 55.5 ps, 333.8 ps | run 18 | b625223 |
 | SRAM clock advance, SS and FF | plan's 30 to 175 ps | SS 54.2 to 145.5 ps; FF 5.8 ps at bank 1 (open) | run 18 | b625223 |
 
-Rows marked run 17 are unchanged by run 18, which rebuilt only the ECO stage and after (the IR, clock-slew and own-check figures agree within 0.1%). The records of runs 12 to 18 in `runs/` give the bench changes, the IR at
+Rows marked run 17 are unchanged by run 18, which rebuilt only the ECO stage and after (the IR, clock-slew and own-check figures agree within 0.1%). The records of runs 12 to 20 in `runs/` give the bench changes, the IR at
 the worst bump offset, the hand-off views, the mutant proof, the clock tree
-trials and the run of record.
+trials, the runs of record and the wide rule for the SRAM branch.
 
 ## 2. Building
 
@@ -80,6 +88,7 @@ changes.
 | `make floorplan` | outline, macros, pins, taps and power grid |
 | `make place` | scan flops, global and detailed placement |
 | `make signoff` | every stage to GDS (from nothing in a clean checkout, or the stages whose inputs changed), then `signoff run`, IR in mbist and at SS, and the project's own scripts |
+| `make release` | `signoff run --release` on the final database, after `make signoff` has recorded its figures |
 | `make handoff` | the hand-off views of section 8 of the integration notes, from the final database into `build/flow/handoff/` |
 | `make handoff-check` | reads the hand-off views as chip integration would, and fails on a missed port budget or on corner views out of order |
 | `make ci` | the test command, which `.ci/run` calls after installing what it needs: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` and the own checks with their failing inputs |
@@ -121,11 +130,12 @@ reasoning, and are not yet closed.
   no assertion covers them as sources of the flow's bypass exception, and the
   READ_DATA check of the bypass skips a table read when a lookup of another
   row came between (run 12).
-- The SRAM clock branch reaches the far north-east banks (4 and 5), about
-  400 um from the `clk` port, only some 85 ps ahead of their registers at
-  SS, which leaves about 30 ps at FF, the bottom of the window. Three trees
+- The SRAM clock branch reaches the far banks, up to 400 um from the `clk`
+  port, only 5.8 ps ahead of their registers at FF in run 18. Three trees
   were tried for it (run 16): LVT chains, chains from the register trunk and
-  SLVT chains with the registers around those banks padded later.
+  SLVT chains with the registers around those banks padded later. The
+  fourth attempt, the wide routing rule of runs 19 and 20, has not yet been
+  routed clean.
 - The ECO's incremental detailed route visits the whole die in its first
   iterations, so each ECO costs about 45 minutes however small it is.
 - The IR figures rest on a bump map with each rail's bumps on a 50 um
