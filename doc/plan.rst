@@ -401,7 +401,11 @@ forbids (run 20). The tree steps'
 wire estimate does not see the rule, so the delay chains are sized as
 before and the routed branch arrives earlier than estimated, most at the
 far banks. Scaled parasitics of run 18 put the gain at about 40 ps at both
-corners for the far banks (run 19).
+corners for the far banks (run 19). Routed in run 21, the rule gained 20 to
+32 ps at FF, less than estimated, because the first segments of the
+north-east chain and the group driver's net to banks 4 and 5 still run on
+minimum-width M4. Banks 4 and 5 then stood 28 to 30 ps ahead of their
+registers at FF with the flow's extraction, at the bottom of the window.
 
 7.4 Limits
 ----------

@@ -37,10 +37,13 @@ Since run 18 the flow routes the SRAM clock branch's long nets on a wide
 rule, which cuts their wire delay, the cause of the small advance at FF
 (run 19). Its first full run, run 20, stopped in detailed routing on six
 violations where the wide rule met the pin-access vias on M4, and the rule
-now leaves M4 at minimum width (commit 25f55e8). No run of the current flow
-has reached sign-off yet, so every figure below comes from the flow of runs
-17 and 18. The RTL is frozen at commit 2d9f940, and the outline at 231.498
-x 347.490 um of core.
+now leaves M4 at minimum width (commit 25f55e8). Run 21, `make signoff`
+from an empty build folder at that commit, routed with no violation. On its
+routed database, with the flow's own extraction, the least advance at FF
+rose from 8.5 to 28.2 ps (bank 4), still under the plan's 30 ps. Run 21's
+sign-off figures are not yet in this README, so every figure below comes
+from the flow of runs 17 and 18. The RTL is frozen at commit 2d9f940, and
+the outline at 231.498 x 347.490 um of core.
 
 The table below gives each target of the specification with the measured
 figure, the run that produced it and the commit of that run.
@@ -134,8 +137,9 @@ reasoning, and are not yet closed.
   port, only 5.8 ps ahead of their registers at FF in run 18. Three trees
   were tried for it (run 16): LVT chains, chains from the register trunk and
   SLVT chains with the registers around those banks padded later. The
-  fourth attempt, the wide routing rule of runs 19 and 20, has not yet been
-  routed clean.
+  fourth attempt, the wide routing rule (runs 19 to 21), took banks 4 and
+  5 to 28 to 30 ps on run 21's routed database; their group driver's net
+  and the first segments of their chain still run on minimum-width M4.
 - The ECO's incremental detailed route visits the whole die in its first
   iterations, so each ECO costs about 45 minutes however small it is.
 - The IR figures rest on a bump map with each rail's bumps on a 50 um
