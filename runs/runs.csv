@@ -13,3 +13,5 @@ synth,,,,,,5871.0,022e12a
 5_1_global_route,11.3,0.0,-32.0,0,,,142f59d
 5_eco,17.0,,-7.3,0,0,6962.5,142f59d
 5_eco,2.5,,10.9,0,0,7072.2,b625223
+5_1_global_route,9.7,0.0,-32.1,0,,,25f55e8
+5_eco,2.2,,11.6,0,32,7065.7,25f55e8
