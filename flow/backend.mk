@@ -47,6 +47,11 @@ export TREE_SRAM_SPAN            := 40
 export TREE_SRAM_CELL            := BUFx16f
 export TREE_SRAM_STEP            := 100
 export TREE_SRAM_VT              := SL
+
+# The wide rule on the SRAM branch gained about 20 ps of advance at FF, but
+# the ECO's incremental route then laid new nets 24 nm from the wide wires
+# (run 21), so it is off until that route keeps the rule's spacing.
+export TREE_SRAM_WIDE            := 0
 export TREE_TRUNK_CELL           := BUFx24
 export TREE_TRUNK_STEP           := 120
 export TREE_GATE_CELL            := ICGx4_ASAP7_75t_R
@@ -109,7 +114,7 @@ export ECO_LEG_BUFFERS           := 6
 
 TREE_SETTINGS   = $(TREE_LEAF_FANOUT) $(TREE_LEAF_SPAN) $(TREE_LEAF_CELL) $(TREE_MIDDLE_FANOUT) $(TREE_MIDDLE_SPAN) \
                   $(TREE_MIDDLE_CELL) $(TREE_UPPER_FANOUT) $(TREE_UPPER_SPAN) $(TREE_UPPER_CELL) $(TREE_TRUNK_CELL) \
-                  $(TREE_SRAM_FANOUT) $(TREE_SRAM_SPAN) $(TREE_SRAM_CELL) $(TREE_SRAM_STEP) $(TREE_SRAM_VT) \
+                  $(TREE_SRAM_FANOUT) $(TREE_SRAM_SPAN) $(TREE_SRAM_CELL) $(TREE_SRAM_STEP) $(TREE_SRAM_VT) $(TREE_SRAM_WIDE) \
                   $(TREE_TRUNK_STEP) $(TREE_GATE_CELL) $(CLOCK_PAD_CELL) $(CLOCK_PAD_PS) $(CLOCK_BALANCE_WINDOW) $(CLOCK_ADVANCE_FLOOR) $(CLOCK_ADVANCE_ALLOWANCE)
 CTS_SETTINGS    = $(TREE_SETTINGS) $(CLOCK_VT) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(SRAM_ADVANCE_TARGET) \
                   $(SRAM_ADVANCE_WINDOW) $(SRAM_DELAY_CELL) $(SRAM_DELAY_PS) $(SRAM_DRIVE_CELL) $(SETUP_MARGIN) $(HOLD_MARGIN) $(PLACE_DONT_USE)

@@ -55,22 +55,25 @@ if {$step eq "tree"} {
     # needs, which cuts their resistance about five times. M4 keeps the
     # minimum width: wide on M4, the pin-access vias from M3 left
     # non-rectangular M4 shapes that the router could not clear (run 20).
-    create_ndr -name sram_clock_wide \
-        -width   {M5 0.120 M6:M7 0.160} \
-        -spacing {M5:M7 0.072}
-    set wide 0
-    foreach net [$block getNets] {
-        if {[regexp {^sram_clock_(root|repeater_[0-9]+_[0-9]+)_net$} [$net getName]]} {
-            assign_ndr -ndr sram_clock_wide -net [$net getName]
-            incr wide
+    # The rule is a setting, off by default (run 21).
+    if {$::env(TREE_SRAM_WIDE)} {
+        create_ndr -name sram_clock_wide \
+            -width   {M5 0.120 M6:M7 0.160} \
+            -spacing {M5:M7 0.072}
+        set wide 0
+        foreach net [$block getNets] {
+            if {[regexp {^sram_clock_(root|repeater_[0-9]+_[0-9]+)_net$} [$net getName]]} {
+                assign_ndr -ndr sram_clock_wide -net [$net getName]
+                incr wide
+            }
         }
+        set rule [$block findNonDefaultRule sram_clock_wide]
+        set layer [[ord::get_db_tech] findLayer M5]
+        if {!$wide || [[$rule getLayerRule $layer] getWidth] != [ord::microns_to_dbu 0.120]} {
+            error "cts: the wide rule is not on the SRAM branch"
+        }
+        puts "cts: $wide SRAM branch nets on the wide rule"
     }
-    set rule [$block findNonDefaultRule sram_clock_wide]
-    set layer [[ord::get_db_tech] findLayer M5]
-    if {!$wide || [[$rule getLayerRule $layer] getWidth] != [ord::microns_to_dbu 0.120]} {
-        error "cts: the wide rule is not on the SRAM branch"
-    }
-    puts "cts: $wide SRAM branch nets on the wide rule"
 
     write_stage 4_1_cts_tree.odb
     exit
