@@ -391,21 +391,17 @@ corner, but never more than 10 ps past the latest group.
 Routed at minimum width, mostly on M5, each 100 um segment of the branch
 took 20 to 30 ps of wire delay at every corner, about as much as its
 repeater at the fast corner. Wire delay does not shrink at FF, so the far
-banks kept only 5.8 ps of advance there in run 18. The root and repeater
-nets are therefore routed on a non-default rule at the kit's next legal
-width, 0.120 um on M5 and 0.160 um on M6 and M7, with 72 nm of spacing,
-which cuts their resistance about five times. M4, which carries only the
-short pieces by the pins, keeps the minimum width, because a wide M4 wire
-met the pin-access vias in shapes that the kit's rectangle-only rule
-forbids (run 20). The tree steps'
-wire estimate does not see the rule, so the delay chains are sized as
-before and the routed branch arrives earlier than estimated, most at the
-far banks. Scaled parasitics of run 18 put the gain at about 40 ps at both
-corners for the far banks (run 19). Routed in run 21, the rule gained 20 to
-32 ps at FF, less than estimated, because the first segments of the
-north-east chain and the group driver's net to banks 4 and 5 still run on
-minimum-width M4. Banks 4 and 5 then stood 28 to 30 ps ahead of their
-registers at FF with the flow's extraction, at the bottom of the window.
+banks kept only 5.8 ps of advance there in run 18 (run 19). The flow can
+route the root and repeater nets on a non-default rule at the kit's next
+legal width, 0.120 um on M5 and 0.160 um on M6 and M7, with 72 nm of
+spacing, which cuts their resistance about five times (setting
+``TREE_SRAM_WIDE``). M4 keeps the minimum width, because a wide M4 wire met
+the pin-access vias in shapes that the kit's rectangle-only rule forbids
+(run 20). In run 21 the rule raised the least advance at FF to 28.8 ps, at
+banks 4 and 5, whose group net and first chain pieces run on M4, but the
+ECO's incremental route then laid new wires at minimum spacing beside the
+wide ones and sign-off's routing check failed. The rule is therefore off,
+and the advance at FF stays open.
 
 7.4 Limits
 ----------

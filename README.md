@@ -33,17 +33,17 @@ FF, 5.8 ps at bank 1 against the plan's 30 ps, and stands in
 `signoff/pending`; every other own check passes. The block is therefore not
 signed off as a whole, and release 1.0 is not made.
 
-Since run 18 the flow routes the SRAM clock branch's long nets on a wide
-rule, which cuts their wire delay, the cause of the small advance at FF
-(run 19). Its first full run, run 20, stopped in detailed routing on six
-violations where the wide rule met the pin-access vias on M4, and the rule
-now leaves M4 at minimum width (commit 25f55e8). Run 21, `make signoff`
-from an empty build folder at that commit, routed with no violation. On its
-routed database, with the flow's own extraction, the least advance at FF
-rose from 8.5 to 28.2 ps (bank 4), still under the plan's 30 ps. Run 21's
-sign-off figures are not yet in this README, so every figure below comes
-from the flow of runs 17 and 18. The RTL is frozen at commit 2d9f940, and
-the outline at 231.498 x 347.490 um of core.
+Run 19 found the cause of the small advance: the SRAM branch's 100 um
+segments of minimum-width wire, whose delay does not shrink at FF. Runs 20
+and 21 routed the branch on a wide rule. Run 21, `make signoff` from an
+empty build folder at commit 25f55e8, took the least advance at FF from 5.8
+to 28.8 ps (bank 4), still under 30 ps, and failed sign-off on 32 routing
+spacing markers that the ECO's incremental route laid beside the wide
+wires. The rule is now a setting, `TREE_SRAM_WIDE`, off by default, so the
+flow at the current commit builds run 18's tree; no `make signoff` from an
+empty folder has yet been run at it. Every figure below comes from runs 17
+and 18. The RTL is frozen at commit 2d9f940, and the outline at 231.498 x
+347.490 um of core.
 
 The table below gives each target of the specification with the measured
 figure, the run that produced it and the commit of that run.
@@ -74,7 +74,7 @@ figure, the run that produced it and the commit of that run.
 | Clock skew and insertion at SS | plan's 60 and 350 ps | 55.5 ps, 333.8 ps | run 18 | b625223 |
 | SRAM clock advance, SS and FF | plan's 30 to 175 ps | SS 54.2 to 145.5 ps; FF 5.8 ps at bank 1 (open) | run 18 | b625223 |
 
-Rows marked run 17 are unchanged by run 18, which rebuilt only the ECO stage and after (the IR, clock-slew and own-check figures agree within 0.1%). The records of runs 12 to 20 in `runs/` give the bench changes, the IR at
+Rows marked run 17 are unchanged by run 18, which rebuilt only the ECO stage and after (the IR, clock-slew and own-check figures agree within 0.1%). The records of runs 12 to 21 in `runs/` give the bench changes, the IR at
 the worst bump offset, the hand-off views, the mutant proof, the clock tree
 trials, the runs of record and the wide rule for the SRAM branch.
 
@@ -137,9 +137,12 @@ reasoning, and are not yet closed.
   port, only 5.8 ps ahead of their registers at FF in run 18. Three trees
   were tried for it (run 16): LVT chains, chains from the register trunk and
   SLVT chains with the registers around those banks padded later. The
-  fourth attempt, the wide routing rule (runs 19 to 21), took banks 4 and
-  5 to 28 to 30 ps on run 21's routed database; their group driver's net
-  and the first segments of their chain still run on minimum-width M4.
+  fourth attempt, the wide routing rule (runs 19 to 21), reached 28.8 ps at
+  bank 4 but broke the routing spacing after the ECO, and is off by
+  default. Banks 4 and 5 would also need their group net and the first
+  pieces of their chain, on M4, made faster.
+- The ECO's incremental detailed route lays new wires at minimum spacing
+  beside wires of a non-default rule (run 21).
 - The ECO's incremental detailed route visits the whole die in its first
   iterations, so each ECO costs about 45 minutes however small it is.
 - The IR figures rest on a bump map with each rail's bumps on a 50 um
