@@ -399,8 +399,8 @@ spacing, which cuts their resistance about five times (setting
 the pin-access vias in shapes that the kit's rectangle-only rule forbids
 (run 20). In run 21 the rule raised the least advance at FF to 28.8 ps, at
 banks 4 and 5, whose group net and first chain pieces run on M4, but the
-ECO's incremental route then laid new wires at minimum spacing beside the
-wide ones and sign-off's routing check failed. The rule is therefore off,
+router left other wires at minimum spacing beside the wide ones, which
+sign-off's routing check failed and the router's own check did not see. The rule is therefore off,
 and the advance at FF stays open.
 
 7.4 Limits

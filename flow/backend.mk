@@ -49,8 +49,9 @@ export TREE_SRAM_STEP            := 100
 export TREE_SRAM_VT              := SL
 
 # The wide rule on the SRAM branch gained about 20 ps of advance at FF, but
-# the ECO's incremental route then laid new nets 24 nm from the wide wires
-# (run 21), so it is off until that route keeps the rule's spacing.
+# the router left other wires 24 nm from the wide ones, which sign-off's
+# routing check fails and the router's own check passes (run 21), so the
+# rule is off.
 export TREE_SRAM_WIDE            := 0
 export TREE_TRUNK_CELL           := BUFx24
 export TREE_TRUNK_STEP           := 120

@@ -44,12 +44,15 @@ non-default rule are held to the LEF's spacing.
            bbox = (107.3040, 263.1360) - (107.3280, 264.8440) on Layer M5
 
 The gap in the marker above is 24 nm over 1.7 um of parallel run, where the
-kit's spacing table asks 72 nm beside a wire wider than 25 nm. Most of the
-other nets in the list were made by the ECO (port buffers, hold buffers),
-and the ECO's detailed route reported no violation. The incremental route
-thus laid its new wires at minimum spacing from the wide wires, which the
-full route had not done. This was read from the reports, not traced in the
-router.
+kit's spacing table asks 72 nm beside a wire wider than 25 nm. Some of the
+other nets in the list were made by the ECO (port and hold buffers), others,
+like the one above, come from synthesis. The router's own check
+(``drt::check_drc``), run afterwards on the routed and on the final database
+in two windows around listed markers (100 to 115 um by 255 to 270 um, and
+120 to 140 um by 80 to 125 um), found no marker on any branch net in
+either, only markers cut by the window's edge. The router and sign-off's
+routing check thus disagree on the spacing beside a wire of a non-default
+rule. The cause inside the router was not traced.
 
 The next table gives the sign-off figures beside run 18's.
 
@@ -91,8 +94,8 @@ which the rule leaves out since run 20.
 4. Decision
 ===========
 
-The rule fails sign-off routing as the ECO stands and still misses the
-advance at two banks, so the commit after this record makes it a setting,
+The rule fails sign-off routing as the router places wires beside it and
+still misses the advance at two banks, so the commit after this record makes it a setting,
 ``TREE_SRAM_WIDE``, off by default. The flow then builds the tree of run 18,
 the last that passed sign-off. The SRAM advance at FF stays in the pending
 list with run 18's figure on a signed-off database and run 21's best figure.

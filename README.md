@@ -38,8 +38,8 @@ segments of minimum-width wire, whose delay does not shrink at FF. Runs 20
 and 21 routed the branch on a wide rule. Run 21, `make signoff` from an
 empty build folder at commit 25f55e8, took the least advance at FF from 5.8
 to 28.8 ps (bank 4), still under 30 ps, and failed sign-off on 32 routing
-spacing markers that the ECO's incremental route laid beside the wide
-wires. The rule is now a setting, `TREE_SRAM_WIDE`, off by default, so the
+spacing markers beside the wide wires, which the router's own check does
+not see. The rule is now a setting, `TREE_SRAM_WIDE`, off by default, so the
 flow at the current commit builds run 18's tree; no `make signoff` from an
 empty folder has yet been run at it. Every figure below comes from runs 17
 and 18. The RTL is frozen at commit 2d9f940, and the outline at 231.498 x
@@ -138,11 +138,11 @@ reasoning, and are not yet closed.
   were tried for it (run 16): LVT chains, chains from the register trunk and
   SLVT chains with the registers around those banks padded later. The
   fourth attempt, the wide routing rule (runs 19 to 21), reached 28.8 ps at
-  bank 4 but broke the routing spacing after the ECO, and is off by
-  default. Banks 4 and 5 would also need their group net and the first
+  bank 4 but failed sign-off's routing spacing, and is off by default. Banks 4 and 5 would also need their group net and the first
   pieces of their chain, on M4, made faster.
-- The ECO's incremental detailed route lays new wires at minimum spacing
-  beside wires of a non-default rule (run 21).
+- The router and sign-off's routing check disagree on the spacing beside a
+  wire of a non-default rule: the router left 24 nm where sign-off asks
+  72 nm, and its own check finds nothing there (run 21).
 - The ECO's incremental detailed route visits the whole die in its first
   iterations, so each ECO costs about 45 minutes however small it is.
 - The IR figures rest on a bump map with each rail's bumps on a 50 um
