@@ -84,6 +84,8 @@ Skew and insertion, func, SS        55.5, 333.8 ps   55.8, 334.6 ps
 SRAM advance, func, SS, least       54.2 ps          80.9 ps (bank 4)
 SRAM advance, func, FF, least       5.8 ps (bank 1)  28.8 ps (bank 4)
 SRAM advance, mbist, FF, least      not run          43.6 ps (bank 4)
+SRAM advance, shift, FF, least      not run          30.6 ps (bank 4)
+SRAM advance, capture, FF, least    not run          26.6 ps (bank 4)
 =================================== ================ ================
 
 The wide rule took the advance at FF up by 20 to 32 ps, less than the 40 ps
@@ -103,5 +105,5 @@ list with run 18's figure on a signed-off database and run 21's best figure.
 5. Not checked
 ==============
 
-The release bars were not run. The clock checks in shift and capture were
-still running when this record was written.
+The release bars were not run. The clock check passed in mbist and shift
+and failed in func and capture, on the advance at FF only.
