@@ -156,7 +156,7 @@ $(BUILD_DIR)/3_3_scan_stitch.odb: $(STAMP)/scan_stitch.sha
 # 4 Clock tree and repair
 # -----------------------------------------------------------------------------
 
-.PHONY: cts route eco finish signoff scan-sim reset-sim final-checks
+.PHONY: cts route eco finish signoff scan-sim reset-sim final-checks grt-clock
 
 cts:    $(BUILD_DIR)/4_cts.odb
 route:  $(BUILD_DIR)/5_route.odb
@@ -180,10 +180,24 @@ $(BUILD_DIR)/4_cts.odb: $(STAMP)/cts.sha
 # 5 Routing
 # -----------------------------------------------------------------------------
 
-$(BUILD_DIR)/5_route.odb: $(STAMP)/route.sha
+$(BUILD_DIR)/5_1_global_route.odb: $(STAMP)/route.sha
 	@mkdir -p $(LOG)
 	ROUTE_STEP=global $(OPENROAD) -log $(LOG)/5_1_global_route.log flow/routing.tcl
+
+$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_1_global_route.odb
 	ROUTE_STEP=detail $(OPENROAD) -log $(LOG)/5_2_detail_route.log flow/routing.tcl
+
+# Clock figures on global route parasitics, to judge a tree before the
+# detailed route. The estimate is the same at every corner.
+GRT_CLOCK := $(BUILD_DIR)/reports/5_1_clock_check
+
+grt-clock: $(BUILD_DIR)/5_1_global_route.odb
+	@mkdir -p $(GRT_CLOCK)
+	$(OPENROAD) -log $(LOG)/5_1_parasitics.log flow/grt_parasitics.tcl
+	for corner in TT FF; do ln -sf SS.spef $(GRT_CLOCK)/$$corner.spef; done
+	python3 scripts/check_clock.py $< --spef $(GRT_CLOCK) --work $(GRT_CLOCK) \
+	    --sdc constraints/func.sdc > $(GRT_CLOCK).txt || true
+	grep -E "slew|skew|insertion|advance" $(GRT_CLOCK).txt
 
 # -----------------------------------------------------------------------------
 # 5.3 Post-route repair and incremental route
