@@ -17,6 +17,18 @@ export SLVT_FAST_LIB             := $(BUILD_DIR)/lib/asap7sc7p5t_INVBUF_SLVT_FF_
 export FAST_LIBS                 := $(FAST_CELL_LIBS) $(SLVT_FAST_LIB) $(MACRO_LIBS)
 
 # -----------------------------------------------------------------------------
+# 3 Spare cells
+# -----------------------------------------------------------------------------
+
+# The kit has no two-input mux, so AO22x1 with a spare inverter on the select
+# stands in for one.
+export SPARE_PREFIX              := spare_
+export SPARE_CELLS               := $(foreach c,NAND2x1 NOR2x1 INVx2 BUFx2 AO22x1 AOI22x1 DFFHQNx1,$(c)_ASAP7_75t_$(FLOP_VT))
+export SPARE_TIE                 := TIELOx1_ASAP7_75t_$(FLOP_VT)
+export SPARE_TILE                := 30
+export SPARE_THRESHOLD           := 50
+
+# -----------------------------------------------------------------------------
 # 3 Scan stitching
 # -----------------------------------------------------------------------------
 
@@ -128,8 +140,12 @@ ECO_SETTINGS    = $(ECO_SETUP_MODE) $(ECO_HOLD_MODES) $(ECO_HOLD_CORNERS) $(ECO_
                   $(PLACE_DONT_USE) $(ROUTE_SETTINGS)
 BACKEND_TCL     = flow/corners.tcl flow/reports.tcl
 
-$(STAMP)/scan_stitch.sha: FORCE $(BUILD_DIR)/3_2_global_place.odb flow/scan_stitch.py $(RTL_FILES)
-	$(call stamp,$(SCAN_CHAINS) $(SCAN_CHAIN_LIMIT) $(SCAN_BALANCE_PCT) $(SCAN_OUT_GATE) $(SCAN_ENABLE_GROUP))
+$(STAMP)/spares.sha: FORCE $(BUILD_DIR)/3_2_global_place.odb flow/spares.py
+	$(call stamp,$(SPARE_PREFIX) $(SPARE_CELLS) $(SPARE_TIE) $(SPARE_TILE) $(SPARE_THRESHOLD))
+
+$(STAMP)/scan_stitch.sha: FORCE $(BUILD_DIR)/3_2_spares.odb flow/scan_stitch.py $(RTL_FILES)
+	$(call stamp,$(SCAN_CHAINS) $(SCAN_CHAIN_LIMIT) $(SCAN_BALANCE_PCT) $(SCAN_OUT_GATE) $(SCAN_ENABLE_GROUP) \
+	             $(SPARE_PREFIX))
 
 $(STAMP)/cts.sha: FORCE $(BUILD_DIR)/3_place.odb flow/clock_tree.py flow/cts.tcl flow/sram_clock.tcl $(BACKEND_TCL) \
                   $(SDC_FILES) $(FAST_LIBS)
@@ -143,6 +159,16 @@ $(STAMP)/eco.sha: FORCE $(BUILD_DIR)/5_route.odb flow/eco.tcl $(BACKEND_TCL) $(S
 
 $(STAMP)/finish.sha: FORCE $(BUILD_DIR)/5_eco.odb flow/finish.tcl $(BACKEND_TCL) $(SDC_FILES)
 	$(call stamp,)
+
+# -----------------------------------------------------------------------------
+# 3 Spare cells
+# -----------------------------------------------------------------------------
+
+# After global placement, whose remove_buffers would take the spare buffers,
+# and ahead of the chains, which leave the spare flops out.
+$(BUILD_DIR)/3_2_spares.odb: $(STAMP)/spares.sha
+	@mkdir -p $(LOG)
+	$(OPENROAD_PY) flow/spares.py 2>&1 | tee $(LOG)/3_2_spares.log
 
 # -----------------------------------------------------------------------------
 # 3 Scan stitching

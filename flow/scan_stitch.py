@@ -16,10 +16,11 @@ chain_count = int(os.environ.get("SCAN_CHAINS", "16"))
 chain_limit = int(os.environ.get("SCAN_CHAIN_LIMIT", "700"))
 balance_pct = float(os.environ.get("SCAN_BALANCE_PCT", "2.0"))
 gate_cell = os.environ.get("SCAN_OUT_GATE", "AND2x2_ASAP7_75t_L")
+spare_prefix = os.environ.get("SPARE_PREFIX", "spare_")
 
 tech = Tech()
 design = Design(tech)
-design.readDb(f"{build}/3_2_global_place.odb")
+design.readDb(f"{build}/3_2_spares.odb")
 block = design.getBlock()
 db = tech.getDB()
 dbu = block.getDbUnitsPerMicron()
@@ -37,10 +38,12 @@ def clean(name):
 # Scan flops
 # -----------------------------------------------------------------------------
 
-flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")]
+# Spare flops stay off the chains, with their clock tied low.
+functional = [inst for inst in block.getInsts() if not inst.getName().startswith(spare_prefix)]
+flops = [inst for inst in functional if inst.getMaster().getName().startswith("SDFH")]
 if not flops:
     fail("no scan flops in the placed database")
-for inst in block.getInsts():
+for inst in functional:
     master = inst.getMaster().getName()
     if re.match(r"(DFF|DHL|DLL|ASYNC)", master):
         fail(f"{clean(inst.getName())} ({master}) is a flop without scan")

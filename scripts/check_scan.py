@@ -22,6 +22,8 @@ PLAIN_FLOP_PREFIX = ("DFF", "SDF", "DHL", "DLL", "ASYNC")
 PASS_THROUGH      = ("BUF", "HB", "INV")
 FIRST_STAGE       = re.compile(r"(^|[./])first_q(\$|$)")
 GATE_PREFIX       = "AND2"
+SPARE_PREFIX      = "spare_"
+TIE_PREFIX        = "TIE"
 
 failures = []
 
@@ -168,6 +170,24 @@ def check_gate(block, index, last, scan_enable):
 
 
 # -----------------------------------------------------------------------------
+# Spare flops
+# -----------------------------------------------------------------------------
+
+def live_spare(inst):
+    # A spare flop is left off the chains only while every input hangs on a
+    # tie cell and its output drives nothing, so that a working flop given
+    # the prefix by mistake still fails.
+    for iterm in input_terms(inst):
+        driver = source(iterm.getNet())
+        if not isinstance(driver, odb.dbITerm) or not master_name(driver.getInst()).startswith(TIE_PREFIX):
+            return f"{inst.getName()}/{iterm.getMTerm().getName()} is not tied"
+    for iterm in inst.getITerms():
+        if iterm.isOutputSignal() and iterm.getNet() is not None and sinks(iterm.getNet()):
+            return f"{inst.getName()}/{iterm.getMTerm().getName()} drives a load"
+    return None
+
+
+# -----------------------------------------------------------------------------
 # Main
 # -----------------------------------------------------------------------------
 
@@ -192,16 +212,23 @@ def main():
         stop("port scan_en is missing")
 
     flops = [inst for inst in block.getInsts() if inst.getMaster().isSequential()]
+    spares = [inst for inst in flops if inst.getName().startswith(SPARE_PREFIX)]
+    flops = [inst for inst in flops if not inst.getName().startswith(SPARE_PREFIX)]
     scan_flops = [inst for inst in flops if master_name(inst).startswith(SCAN_FLOP_PREFIX)]
     plain = [inst for inst in flops if not master_name(inst).startswith(SCAN_FLOP_PREFIX)
              and master_name(inst).startswith(PLAIN_FLOP_PREFIX)]
     if not flops:
         stop("the database holds no flops")
-    print(f"check_scan: {arguments.database}, {len(flops)} sequential cells, {len(scan_flops)} scan flops")
+    print(f"check_scan: {arguments.database}, {len(flops)} sequential cells, {len(scan_flops)} scan flops, "
+          f"{len(spares)} spare flops")
 
     report("every flop a scan flop", not plain,
            f"{len(scan_flops)} of {len(scan_flops) + len(plain)}" +
            (f", not: {', '.join(inst.getName() for inst in plain[:3])}" if plain else ""))
+
+    live = [problem for problem in map(live_spare, spares) if problem]
+    report("spare flops tied off", not live,
+           f"{len(spares)} {SPARE_PREFIX}* flops, inputs tied, outputs open" if not live else "; ".join(live[:3]))
 
     ports_in = [bterm for bterm in block.getBTerms() if re.match(r"^scan_in\[\d+\]$", bterm.getName())]
     ports_out = [bterm for bterm in block.getBTerms() if re.match(r"^scan_out\[\d+\]$", bterm.getName())]

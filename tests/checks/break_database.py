@@ -48,6 +48,16 @@ def ungated_scan_out(block, db):
         iterm.connect(data[0].getNet())
 
 
+def live_spare_flop(block, db):
+    # A spare flop's clock moved from its tie cell onto the clk port
+    spare = next(inst for inst in block.getInsts()
+                 if inst.getName().startswith("spare_") and inst.getMaster().isSequential())
+    clock = spare.findITerm("CLK")
+    clock.getNet().setDoNotTouch(False)
+    clock.disconnect()
+    clock.connect(block.findBTerm("clk").getNet())
+
+
 def slvt_majority(block, db):
     # Every second cell swapped to its SLVT twin
     libraries = glob.glob(os.path.join(os.environ["FLOW_HOME"], "platforms/asap7/lef/asap7sc7p5t_28_SL_1x_*.lef"))
@@ -57,7 +67,8 @@ def slvt_majority(block, db):
     swapped = 0
     for index, inst in enumerate(block.getInsts()):
         name = inst.getMaster().getName()
-        if index % 2 or not name.endswith(("_ASAP7_75t_R", "_ASAP7_75t_L")) or name.startswith("TAPCELL"):
+        if index % 2 or inst.isDoNotTouch() or not name.endswith(("_ASAP7_75t_R", "_ASAP7_75t_L")) \
+                or name.startswith("TAPCELL"):
             continue
         twin = db.findMaster(name.rsplit("_", 1)[0] + "_SL")
         if twin is not None and inst.swapMaster(twin):
@@ -86,6 +97,7 @@ def late_sram_clock(block, db):
 FAULTS = {
     "turned_macro":     turned_macro,
     "ungated_scan_out": ungated_scan_out,
+    "live_spare_flop":  live_spare_flop,
     "slvt_majority":    slvt_majority,
     "late_sram_clock":  late_sram_clock,
 }

@@ -33,6 +33,7 @@ CASES = {
     ],
     "scan": [
         ("check_scan", "ungated_scan_out", 1, ["FAIL  scan_out gated by scan_en"]),
+        ("check_scan", "live_spare_flop", 1, ["FAIL  spare flops tied off"]),
         ("check_scan", "missing_database", 2, ["FAIL  cannot read"]),
     ],
 }
