@@ -547,3 +547,11 @@ Run 22 ran ``make handoff`` and ``make handoff-check`` from a clean
 checkout, and the check passed with no failure. Its layout passed DRC and
 LVS at sign-off, and the check compares only the GDS's top cell and size
 with the abstract.
+
+From commit ba58ae5 on, the layout carries 49 groups of spare cells for a
+metal-only change, 392 cells in all, which the specification's section 5.5
+lists. Their instance names begin with ``spare_``. Their inputs are tied low
+and their outputs are open, so the netlist and Liberty views time nothing
+through them, and the spare registers are on no clock and no scan chain.
+Run 22's views predate them, and no final database with spares has been
+built yet.

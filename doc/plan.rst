@@ -265,6 +265,68 @@ are assumed to be fed under the chip's bumps on a 50 um pitch for each rail,
 with feed points spread over each 16 um bump pad. The integration notes
 state this assumption.
 
+5.5 Spare cells
+---------------
+
+The layout carries groups of spare cells for a later metal-only change. The
+flow places them right after global placement. It divides the core into
+tiles of about 29 um and gives a group to each tile that holds at least 50
+placed logic cells. The group goes on the logic cell nearest the centre of
+the tile's logic, so it lands in a channel or in the band even where the
+tile also covers a macro, and detailed placement then legalizes it. Each
+group holds the cells in the next table.
+
+=================== =========================================================
+Cell                Use
+=================== =========================================================
+TIELOx1             Ties every input of the group low
+NAND2x1, NOR2x1     Gates
+INVx2, BUFx2        Inverter and buffer
+AOI22x1             And-or-invert gate
+AO22x1              Two-input mux, with the group's inverter on the select,
+                    since the kit has no mux cell
+DFFHQNx1            Register, with its data and clock tied low
+=================== =========================================================
+
+All are LVT cells. A group's instances are named ``spare_xCyR_CELL``, where C
+and R are the tile's column and row, and its tie net ``spare_xCyR_low``. The
+tie cell, the gates and the tie net are dont_touch, so that repair neither
+removes nor resizes them. The register is left free, because a dont_touch
+register stops the clock tree builder. With its clock tied low it is no tree
+sink, no scan flop and no timing endpoint, and the scan check fails it if an
+input is not tied or its output drives a load. The outputs are open. A
+change that uses a spare first clears dont_touch on the cell and its tie net.
+
+The groups by region are given in the next table, counted on the placed
+database ``3_place.odb`` built at commit ba58ae5.
+
+=================================== ======
+Region                              Groups
+=================================== ======
+Band, full width                    10
+North bank channels, west           10
+North bank channels, east           5
+South-east bank channel             4
+South-east control column           5
+South-west table channels           9
+North-west and south-east corners   6
+Total                               49
+=================================== ======
+
+The totals and the spacing on the same database are given in the next
+table. Spacing is taken between group centres along x plus y, to each
+group's nearest neighbour.
+
+=================================== =========================================
+Figure                              Value
+=================================== =========================================
+Spare cells                         392 in 49 groups
+Spare cell area                     45.0 um2, 0.7% of the 6,519.6 um2 of cells
+Spacing, median                     20.0 um
+Spacing, range                      7.5 to 34.2 um
+Group spread after legalization     every cell within 2.1 um of its centre
+=================================== =========================================
+
 6. Power and IR drop
 ====================
 
