@@ -214,13 +214,16 @@ $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_1_global_route.odb
 	ROUTE_STEP=detail $(OPENROAD) -log $(LOG)/5_2_detail_route.log flow/routing.tcl
 
 # Clock figures on global route parasitics, to judge a tree before the
-# detailed route. The estimate is the same at every corner.
+# detailed route. The estimate writes one file for each of the flow's two
+# corners; the typical corner takes the slow corner's wires.
 GRT_CLOCK := $(BUILD_DIR)/reports/5_1_clock_check
 
 grt-clock: $(BUILD_DIR)/5_1_global_route.odb
 	@mkdir -p $(GRT_CLOCK)
 	$(OPENROAD) -log $(LOG)/5_1_parasitics.log flow/grt_parasitics.tcl
-	for corner in TT FF; do ln -sf SS.spef $(GRT_CLOCK)/$$corner.spef; done
+	ln -sf global_route_slow.spef $(GRT_CLOCK)/SS.spef
+	ln -sf global_route_slow.spef $(GRT_CLOCK)/TT.spef
+	ln -sf global_route_fast.spef $(GRT_CLOCK)/FF.spef
 	python3 scripts/check_clock.py $< --spef $(GRT_CLOCK) --work $(GRT_CLOCK) \
 	    --sdc constraints/func.sdc > $(GRT_CLOCK).txt || true
 	grep -E "slew|skew|insertion|advance" $(GRT_CLOCK).txt
