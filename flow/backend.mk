@@ -156,7 +156,7 @@ $(BUILD_DIR)/3_3_scan_stitch.odb: $(STAMP)/scan_stitch.sha
 # 4 Clock tree and repair
 # -----------------------------------------------------------------------------
 
-.PHONY: cts route eco finish signoff scan-sim reset-sim final-checks
+.PHONY: cts route eco finish signoff scan-sim capture-sim capture-sim-failing reset-sim final-checks
 
 cts:    $(BUILD_DIR)/4_cts.odb
 route:  $(BUILD_DIR)/5_route.odb
@@ -238,6 +238,20 @@ scan-sim: $(BUILD_DIR)/6_final.odb
 	python3 scripts/scan_shift_sim.py --netlist $(BUILD_DIR)/final/salvia_pcl.v \
 	    --chains $(BUILD_DIR)/scan_chains.txt --work build/scan_sim
 
+# Scan capture against the RTL in test mode, with every macro's bypass
+# exercised (doc/plan.rst section 9). The FSM encodings come from the
+# synthesis log beside the chain map.
+capture-sim: $(BUILD_DIR)/6_final.odb
+	python3 scripts/scan_capture_sim.py --netlist $(BUILD_DIR)/final/salvia_pcl.v \
+	    --chains $(BUILD_DIR)/scan_chains.txt --work build/capture_sim
+
+# The same simulation must fail on a chain map with one chain's order
+# reversed. It needs the final netlist, which CI does not build, so it runs
+# here rather than in ci-failing.
+capture-sim-failing: $(BUILD_DIR)/6_final.odb
+	python3 tests/checks/capture_failing.py --netlist $(BUILD_DIR)/final/salvia_pcl.v \
+	    --chains $(BUILD_DIR)/scan_chains.txt --work build/capture_sim_failing
+
 reset-sim:
 	python3 scripts/reset_x_sim.py --work build/reset_sim
 
@@ -295,7 +309,7 @@ signoff:
 # clock check reads the main run's parasitics, so it runs after the main run
 # whatever its verdict, which the recipe judges at the end.
 SIGNOFF_RUNS := signoff-full ir-mbist ir-ss ir-offset-func ir-offset-mbist ir-offset-ss \
-                scan-sim reset-sim final-checks
+                scan-sim capture-sim reset-sim final-checks
 
 .PHONY: signoff-full release ir-mbist ir-ss ir-offset-func ir-offset-mbist ir-offset-ss
 
