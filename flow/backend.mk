@@ -245,9 +245,10 @@ capture-sim: $(BUILD_DIR)/6_final.odb
 	python3 scripts/scan_capture_sim.py --netlist $(BUILD_DIR)/final/salvia_pcl.v \
 	    --chains $(BUILD_DIR)/scan_chains.txt --work build/capture_sim
 
-# The same simulation must fail on a chain map with one chain's order
-# reversed. It needs the final netlist, which CI does not build, so it runs
-# here rather than in ci-failing.
+# The same simulation must fail on a flop that maps to no RTL register, a
+# chain map with one chain's order reversed and a netlist with one bank
+# bypass bit tied to 0. These need the final netlist, which CI does not
+# build, so they run here; ci-failing runs only the missing-netlist case.
 capture-sim-failing: $(BUILD_DIR)/6_final.odb
 	python3 tests/checks/capture_failing.py --netlist $(BUILD_DIR)/final/salvia_pcl.v \
 	    --chains $(BUILD_DIR)/scan_chains.txt --work build/capture_sim_failing

@@ -481,14 +481,16 @@ def write_netlist_bench(path, ports, chains, flops, shift_loads, direct_loads, l
         file.write("\n".join(lines) + "\n")
 
 
-def write_rtl_bench(path, ports, registers, load_count):
+def write_rtl_bench(path, ports, registers, load_count, wrappers):
     """Every load written into the RTL registers, one clk edge in test mode
-    with scan_en low, and every register read back."""
+    with scan_en low, and every register read back. With +probe the bench
+    prints each SRAM wrapper's bypass data before the edge instead."""
     count = len(registers)
     lines = []
     init = header(lines, ports, "capture_rtl_tb")
     lines += [f"  reg [{count - 1}:0] loads [0:{load_count - 1}];",
-              f"  reg [{count - 1}:0] state;", f"  reg [{count - 1}:0] snap;", "  integer load, dump;", ""]
+              f"  reg [{count - 1}:0] state;", f"  reg [{count - 1}:0] snap;",
+              "  integer load, dump, count;", "  string source, target;", ""]
     lines += ["  reg [4095:0] whole;", ""]
     groups = register_groups(registers)
     lines += ["  task deposit;", "    begin"]
@@ -503,11 +505,20 @@ def write_rtl_bench(path, ports, registers, load_count):
         lines.append(f"      whole = dut.{group['path']};")
         lines += [f"      snap[{number}] = whole[{index}];" for index, number in group["bits"]]
     lines += ["    end", "  endtask", ""]
-    lines += ["  initial begin", '    $readmemb("rtl_loads.txt", loads);', '    dump = $fopen("rtl_observed.txt");']
+    lines += ["  task probe;", "    begin"]
+    for number, wrapper in enumerate(wrappers):
+        lines.append(f'      $fdisplay(dump, "bypass %0d {number} %b", load, dut.{verilog_name(wrapper)}.bypass_data);')
+    lines += ["    end", "  endtask", ""]
+    lines += ["  initial begin",
+              '    if (!$value$plusargs("loads=%s", source) || !$value$plusargs("out=%s", target) ||',
+              '        !$value$plusargs("count=%d", count)) begin',
+              '      $display("ERROR: +loads, +out and +count are needed");', "      $finish;", "    end",
+              "    $readmemb(source, loads);", "    dump = $fopen(target);"]
     lines += init
     lines += ["    #1000;",
-              f"    for (load = 0; load < {load_count}; load = load + 1) begin",
+              "    for (load = 0; load < count; load = load + 1) begin",
               "      state = loads[load];", "      deposit;", f"      #{PERIOD_PS // 2};",
+              '      if ($test$plusargs("probe")) probe;',
               "      clk = 1'b1;", f"      #{PERIOD_PS // 2};", "      clk = 1'b0;", "      #1000;",
               "      peek;", '      $fdisplay(dump, "rtl %0d %b", load, snap);',
               "    end", "    $fclose(dump);", "    $finish;", "  end", "endmodule"]
@@ -559,6 +570,8 @@ def main():
     parser.add_argument("--seed", type=int, default=11)
     parser.add_argument("--random-loads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for each simulation")
+    parser.add_argument("--quick", action="store_true",
+                        help="bases only, without the per-bit flips (for the failing-input checks)")
     arguments = parser.parse_args()
 
     for path in (arguments.netlist, arguments.chains, arguments.design):
@@ -641,40 +654,139 @@ def main():
                     if snap[register_index[bit]] != value]
         return expected, problems
 
-    # Patterns: random scan loads, the two bases (collars on the function or
-    # on the BIST side), each base with every macro input register flipped,
-    # and per-bit flips of each macro's input registers written directly.
+    # Patterns. Bases: R0 and R1 random with every collar on the function
+    # (R0) or on the BIST side (R1); B with every collar on the BIST side,
+    # BIST address, write and enable 0, compare on and the expected value equal
+    # to the background, so that each bypass word equals the expected one; F_m
+    # for each macro m with the collars on the function, compare on, expected
+    # 0, and the write buffer set so that macro m's bypass word is zero. In B
+    # and F_m one flipped input bit makes the collar's fail flag rise. Each
+    # base is followed by its flips: every macro input register for R0, R1
+    # and B, macro m's input registers for F_m. The random loads, the bases
+    # and R0, R1 with every macro input flipped go through the chains, the
+    # flips are written into the flops directly.
     patterns = Patterns(flops, machines, arguments.seed)
-    selects = [flop for flop in flops if re.search(r"\.bist_select_q\$", flop)]
-    if len(selects) != 22:
-        fail(f"found {len(selects)} collar select registers, 22 expected", 2)
-    bases = []
-    for select in (0, 1):
-        base = patterns.random_load()
-        for flop in selects:
-            base[flop_index[flop]] = select
-        bases.append(base)
+    bare = {re.sub(r"\$.*$", "", flop): flop for flop in flops}
+    collars = {}
+    for macro in macros:
+        wrapper = macro[:-len(".u_macro")] if macro.endswith(".u_macro") else None
+        names = {kind: bare.get(f"{wrapper}.{kind}") for kind in
+                 ("bist_select_q", "bist_enable_q", "bist_write_q", "bist_read_q", "bist_clear_q",
+                  "bist_background_q", "compare_q", "expected_q", "fail_q")}
+        names["bist_address_q"] = [flop for base, flop in bare.items()
+                                   if re.match(re.escape(f"{wrapper}.bist_address_q") + r"\[\d+\]$", base)]
+        if wrapper is None or None in names.values() or not names["bist_address_q"]:
+            fail(f"macro {macro} has no complete collar among the flops", 2)
+        collars[macro] = (wrapper, names)
+    write_buffer = [bare.get(f"u_control.u_access.write_buffer_q[{bit}]") for bit in range(256)]
+    if None in write_buffer:
+        fail("the write buffer u_control.u_access.write_buffer_q[255:0] is not among the flops", 2)
+    selects = [names["bist_select_q"] for _, names in collars.values()]
+
+    def collar_state(values, select, bist_side):
+        values = list(values)
+        for _, names in collars.values():
+            values[flop_index[names["bist_select_q"]]] = select
+            for kind in ("compare_q",):
+                values[flop_index[names[kind]]] = 1
+            for kind in ("bist_clear_q", "fail_q"):
+                values[flop_index[names[kind]]] = 0
+            if bist_side:
+                for kind in ("bist_enable_q", "bist_write_q"):
+                    values[flop_index[names[kind]]] = 0
+                for flop in names["bist_address_q"]:
+                    values[flop_index[flop]] = 0
+                values[flop_index[names["expected_q"]]] = values[flop_index[names["bist_background_q"]]]
+            else:
+                values[flop_index[names["expected_q"]]] = 0
+        return values
+
+    bases = {"R0": collar_state(patterns.random_load(), 0, False),
+             "R1": collar_state(patterns.random_load(), 1, False),
+             "B": collar_state(patterns.random_load(), 1, True)}
+    functional = collar_state(patterns.random_load(), 0, False)
     all_inputs = sorted({flop_index[flop] for cone in cones.values() for flop in cone["before"]})
-    shift_loads = [patterns.random_load() for _ in range(arguments.random_loads)] + list(bases)
-    for base in bases:
-        flipped = list(base)
+    plan = []
+    for key in ("R0", "R1", "B"):
+        plan += [(key, None)] + [(key, number) for number in all_inputs if not arguments.quick]
+    for macro in macros:
+        plan += [(macro, None)] + [(macro, flop_index[flop]) for flop in cones[macro]["before"]
+                                   if not arguments.quick]
+    shift_count = arguments.random_loads + 6
+    longest = max(chain["length"] for chain in chains)
+    total_loads = shift_count + len(plan)
+
+    # Benches: the netlist bench depends on the counts only, so both compile
+    # while the RTL probes the bypass words of the functional base.
+    netlist_text = open(arguments.netlist).read()
+    ports = top_ports(netlist_text)
+    library = os.path.join(arguments.work, "cells.v")
+    cell_models.write_library(library, arguments.netlist)
+    gate_library = os.path.join(arguments.work, "clock_gates.v")
+    with open(gate_library, "w") as file:
+        file.write("`timescale 1ps/1ps\n" + "".join(cell_models.CLOCK_GATE.format(size=size, flavour="R")
+                                                      for size in ("1", "2", "3", "4", "5")))
+    netlist_bench = os.path.join(arguments.work, "capture_netlist_tb.v")
+    rtl_bench = os.path.join(arguments.work, "capture_rtl_tb.v")
+    write_netlist_bench(netlist_bench, ports, chains, flops, [None] * shift_count, plan, longest)
+    wrappers = [collars[macro][0] for macro in macros]
+    write_rtl_bench(rtl_bench, ports, registers, total_loads, wrappers)
+    models = [os.path.abspath(path) for path in bench_models]
+    work = os.path.abspath(arguments.work)
+    netlist_sources = models + [os.path.abspath(library), os.path.abspath(arguments.netlist),
+                                os.path.abspath(netlist_bench)]
+    rtl_sources = (models + [os.path.abspath(gate_library)] + [os.path.abspath(path) for path in rtl_files]
+                   + [os.path.abspath(rtl_bench)])
+    netlist_binary = os.path.join(work, "capture_netlist_tb.vvp")
+    rtl_binary = os.path.join(work, "rtl_obj", "Vcapture_rtl_tb")
+    netlist_compile = subprocess.Popen(["iverilog", "-g2012", "-o", netlist_binary, "-s", "capture_netlist_tb"]
+                                       + netlist_sources, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
+                                       text=True)
+    # Icarus cannot elaborate the RTL's generate loops, so the RTL runs in
+    # Verilator; the bench writes and reads its registers by name.
+    rtl_compile = subprocess.Popen(["verilator", "--binary", "--timing", "-j", "8", "-Wno-fatal", "-Wno-lint",
+                                    "-Wno-style", "--top-module", "capture_rtl_tb", "--Mdir",
+                                    os.path.join(work, "rtl_obj"), "-o", "Vcapture_rtl_tb"] + rtl_sources,
+                                   stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    finish(rtl_compile, "compiling the RTL bench", arguments.timeout)
+
+    def run_rtl(loads_file, out_file, count, probe):
+        command = [rtl_binary, f"+loads={loads_file}", f"+out={out_file}", f"+count={count}"]
+        process = subprocess.Popen(command + (["+probe"] if probe else []), cwd=work, stdout=subprocess.PIPE,
+                                   stderr=subprocess.STDOUT, text=True)
+        return process
+
+    with open(os.path.join(work, "rtl_probe_loads.txt"), "w") as file:
+        file.write(to_bits(rtl_load(functional)) + "\n")
+    output = finish(run_rtl("rtl_probe_loads.txt", "rtl_probe.txt", 1, True), "the RTL probe", arguments.timeout)
+    bypass = {}
+    for line in open(os.path.join(work, "rtl_probe.txt")):
+        fields = line.split()
+        if fields[0] == "bypass":
+            bypass[macros[int(fields[2])]] = [int(c) for c in reversed(fields[3])]
+    if len(bypass) != len(macros):
+        fail("the RTL probe did not print every bypass word", 2)
+    for macro in macros:
+        values = list(functional)
+        for bit, value in enumerate(bypass[macro]):
+            if value:
+                values[flop_index[write_buffer[bit]]] ^= 1
+        bases[macro] = values
+
+    shift_loads = [patterns.random_load() for _ in range(arguments.random_loads)]
+    shift_loads += [bases["R0"], bases["R1"], bases["B"], bases[macros[0]]]
+    for key in ("R0", "R1"):
+        flipped = list(bases[key])
         for number in all_inputs:
             if number not in patterns.fsm_flop and flops[number] not in selects:
                 flipped[number] ^= 1
         shift_loads.append(flipped)
-    direct_loads = []
-    flip_of = []
-    for which, base in enumerate(bases):
-        direct_loads.append(base)
-        flip_of.append((which, None))
-        for number in all_inputs:
-            direct_loads.append(patterns.flip(base, number))
-            flip_of.append((which, number))
+    direct_loads = [bases[key] if number is None else patterns.flip(bases[key], number) for key, number in plan]
+    flip_of = plan
 
     # Shift stimulus: each load's flop p of a chain gets its bit at cycle
     # end-1-p, so the scan_in bit is its QN (the complement of the logical
     # value) crossed with the inversions up to that flop.
-    longest = max(chain["length"] for chain in chains)
     total_cycles = (len(shift_loads) + 1) * longest
     bits = random.Random(arguments.seed + 1)
     sequence = {chain["index"]: [bits.randint(0, 1) for _ in range(total_cycles)] for chain in chains}
@@ -698,47 +810,10 @@ def main():
         for values in all_loads:
             file.write(to_bits(rtl_load(values)) + "\n")
 
-    # Benches, compiled and run side by side
-    netlist_text = open(arguments.netlist).read()
-    ports = top_ports(netlist_text)
-    library = os.path.join(arguments.work, "cells.v")
-    cell_models.write_library(library, arguments.netlist)
-    gate_library = os.path.join(arguments.work, "clock_gates.v")
-    with open(gate_library, "w") as file:
-        file.write("`timescale 1ps/1ps\n" + "".join(cell_models.CLOCK_GATE.format(size=size, flavour="R")
-                                                      for size in ("1", "2", "3", "4", "5")))
-    netlist_bench = os.path.join(arguments.work, "capture_netlist_tb.v")
-    rtl_bench = os.path.join(arguments.work, "capture_rtl_tb.v")
-    write_netlist_bench(netlist_bench, ports, chains, flops, shift_loads, direct_loads, longest)
-    write_rtl_bench(rtl_bench, ports, registers, len(all_loads))
-    models = [os.path.abspath(path) for path in bench_models]
-    jobs = [
-        ("netlist", "capture_netlist_tb",
-         models + [os.path.abspath(library), os.path.abspath(arguments.netlist), os.path.abspath(netlist_bench)]),
-        ("RTL", "capture_rtl_tb",
-         models + [os.path.abspath(gate_library)] + [os.path.abspath(path) for path in rtl_files]
-         + [os.path.abspath(rtl_bench)]),
-    ]
-    work = os.path.abspath(arguments.work)
-    processes = [
-        ("netlist", os.path.join(work, "capture_netlist_tb.vvp"),
-         subprocess.Popen(["iverilog", "-g2012", "-o", os.path.join(work, "capture_netlist_tb.vvp"),
-                           "-s", "capture_netlist_tb"] + jobs[0][2],
-                          stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)),
-        # Icarus cannot elaborate the RTL's generate loops, so the RTL runs in
-        # Verilator; the bench writes and reads its registers by name.
-        ("RTL", os.path.join(work, "rtl_obj", "Vcapture_rtl_tb"),
-         subprocess.Popen(["verilator", "--binary", "--timing", "-j", "8", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-                           "--top-module", "capture_rtl_tb", "--Mdir", os.path.join(work, "rtl_obj"),
-                           "-o", "Vcapture_rtl_tb"] + jobs[1][2],
-                          stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)),
-    ]
-    for what, binary, process in processes:
-        finish(process, f"compiling the {what} bench", arguments.timeout)
-    runs = [("netlist", subprocess.Popen(["vvp", "-n", processes[0][1]], cwd=work, stdout=subprocess.PIPE,
+    finish(netlist_compile, "compiling the netlist bench", arguments.timeout)
+    runs = [("netlist", subprocess.Popen(["vvp", "-n", netlist_binary], cwd=work, stdout=subprocess.PIPE,
                                          stderr=subprocess.STDOUT, text=True)),
-            ("RTL", subprocess.Popen([processes[1][1]], cwd=work, stdout=subprocess.PIPE,
-                                     stderr=subprocess.STDOUT, text=True))]
+            ("RTL", run_rtl("rtl_loads.txt", "rtl_observed.txt", len(all_loads), False))]
     for what, process in runs:
         output = finish(process, f"the {what} simulation", arguments.timeout)
         errors = [line for line in output.splitlines() if "ERROR" in line or "error" in line.lower()]
@@ -824,6 +899,11 @@ def main():
     # per-bit flips (equal to the RTL's where the comparison passed).
     base_capture = {which: observed["direct"][number] for number, (which, flip) in enumerate(flip_of)
                     if flip is None}
+    # In F_m the bypass word of macro m is zero, so its fail flag must stay low.
+    zeroed = sum(1 for macro in macros
+                 if observed["direct"][flip_of.index((macro, None))][flop_index[collars[macro][1]["fail_q"]]] == 0)
+    print(f"{PROGRAM}: {zeroed} of {len(macros)} functional bases F_m kept macro m's fail flag low "
+          f"(bypass word zero)")
     changed_by = {}
     for number, (which, flip) in enumerate(flip_of):
         if flip is None:
@@ -864,7 +944,7 @@ def main():
         print("mismatching flops by load: " + ", ".join(f"{name}: {count}" for name, count in worst))
     minutes = (time.time() - started) / 60
     summary = (f"{len(flops)} flops in {len(chains)} chains; {len(shift_loads)} scan loads "
-               f"({arguments.random_loads} random, 2 bases, 2 with every macro input flipped) captured and "
+               f"({arguments.random_loads} random, 4 bases, 2 with every macro input flipped) captured and "
                f"unloaded with {out_checks} scan_out values; {len(direct_loads)} direct loads; "
                f"{len(direct)} flops by name, {sum(len(m['flops']) for m in machines)} FSM, "
                f"{len(removed)} removed constants; {minutes:.1f} min")
@@ -874,4 +954,5 @@ def main():
     print(f"{PROGRAM}: pass ({summary})")
 
 
-main()
+if __name__ == "__main__":
+    main()
