@@ -30,6 +30,15 @@ PERIOD_PS = 10000
 OUTPUT_PINS = {"Y", "QN", "GCLK", "rd_out"}
 MACRO_INPUTS = ("addr_in", "we_in", "wd_in", "ce_in")
 PROGRAM = "scan_capture_sim"
+WORDS = 8
+
+# Table number of each table macro's wrapper (rtl/salvia_pcl_lookup.sv,
+# TABLE_*), for the slot bases.
+SLOT_TABLES = {
+    "u_port_source.u_first_ram": 0, "u_port_destination.u_first_ram": 1,
+    "u_port_source.u_second_ram": 2, "u_port_destination.u_second_ram": 3,
+    "u_stage_one.u_first_ram": 4, "u_stage_one.u_extension_ram": 5,
+}
 
 
 def fail(message, code=1):
@@ -705,13 +714,49 @@ def main():
              "R1": collar_state(patterns.random_load(), 1, False),
              "B": collar_state(patterns.random_load(), 1, True)}
     functional = collar_state(patterns.random_load(), 0, False)
+    # The table macros take the slot's address only when the slot is valid
+    # and names their table (rtl/salvia_pcl_lookup.sv, TABLE_*), so each gets
+    # a second functional base S_m with such a slot, flipped bit by bit. Their
+    # read data reaches the read-back path only when the next stage holds a
+    # slot read of that table at slice 0, which base Q_m adds for the random
+    # write words.
+    slot_bases = {}
+    readback_bases = {}
+    for macro in macros:
+        wrapper = collars[macro][0]
+        table = SLOT_TABLES.get(wrapper.replace("u_lookup.", "", 1))
+        if table is None:
+            continue
+        stage = 1 if table in (0, 1, 4) else 3
+        wanted = {f"u_lookup.slot_valid_{stage}": 1, f"u_lookup.slot_initialize_{stage}": 0}
+        wanted.update({f"u_lookup.slot_table_{stage}[{bit}]": (table >> bit) & 1 for bit in range(6)})
+        # Q_m adds a slot read of the table, slice 0, in the next stage.
+        readback = dict(wanted)
+        readback.update({f"u_lookup.slot_valid_{stage + 1}": 1, f"u_lookup.slot_initialize_{stage + 1}": 0,
+                         f"u_lookup.slot_read_{stage + 1}": 1})
+        readback.update({f"u_lookup.slot_table_{stage + 1}[{bit}]": (table >> bit) & 1 for bit in range(6)})
+        readback.update({f"u_lookup.slot_slice_{stage + 1}[{bit}]": 0 for bit in range(3)})
+        for target, settings in ((slot_bases, wanted), (readback_bases, readback)):
+            values = list(functional)
+            for name, value in settings.items():
+                if name not in bare:
+                    fail(f"slot register {name} is not among the flops", 2)
+                values[flop_index[bare[name]]] = value
+            target[macro] = values
+    if len(slot_bases) != 6:
+        fail(f"found {len(slot_bases)} table macros for the slot bases, 6 expected", 2)
     all_inputs = sorted({flop_index[flop] for cone in cones.values() for flop in cone["before"]})
     plan = []
     for key in ("R0", "R1", "B"):
         plan += [(key, None)] + [(key, number) for number in all_inputs if not arguments.quick]
     for macro in macros:
-        plan += [(macro, None)] + [(macro, flop_index[flop]) for flop in cones[macro]["before"]
-                                   if not arguments.quick]
+        for key in [macro] + ([f"S:{macro}"] if macro in slot_bases else []):
+            plan += [(key, None)] + [(key, flop_index[flop]) for flop in cones[macro]["before"]
+                                     if not arguments.quick]
+        for key in [macro] + ([f"Q:{macro}"] if macro in slot_bases else []):
+            if key.startswith("Q:"):
+                plan.append((key, None))
+            plan += [(key, ("word", word)) for word in range(0 if arguments.quick else WORDS)]
     shift_count = arguments.random_loads + 6
     longest = max(chain["length"] for chain in chains)
     total_loads = shift_count + len(plan)
@@ -756,22 +801,40 @@ def main():
                                    stderr=subprocess.STDOUT, text=True)
         return process
 
+    # The write buffer reaches no macro's address or controls, so flipping
+    # its bits where the probed bypass word is 1 zeroes that word.
+    probes = [("F", functional)] + [(f"S:{macro}", values) for macro, values in slot_bases.items()]
+    probes += [(f"Q:{macro}", values) for macro, values in readback_bases.items()]
     with open(os.path.join(work, "rtl_probe_loads.txt"), "w") as file:
-        file.write(to_bits(rtl_load(functional)) + "\n")
-    output = finish(run_rtl("rtl_probe_loads.txt", "rtl_probe.txt", 1, True), "the RTL probe", arguments.timeout)
+        for _, values in probes:
+            file.write(to_bits(rtl_load(values)) + "\n")
+    finish(run_rtl("rtl_probe_loads.txt", "rtl_probe.txt", len(probes), True), "the RTL probe", arguments.timeout)
     bypass = {}
     for line in open(os.path.join(work, "rtl_probe.txt")):
         fields = line.split()
         if fields[0] == "bypass":
-            bypass[macros[int(fields[2])]] = [int(c) for c in reversed(fields[3])]
-    if len(bypass) != len(macros):
+            bypass[(int(fields[1]), macros[int(fields[2])])] = [int(c) for c in reversed(fields[3])]
+    if len(bypass) != len(macros) * len(probes):
         fail("the RTL probe did not print every bypass word", 2)
-    for macro in macros:
-        values = list(functional)
-        for bit, value in enumerate(bypass[macro]):
+
+    def zeroed(values, probe, macro):
+        values = list(values)
+        for bit, value in enumerate(bypass[(probe, macro)]):
             if value:
                 values[flop_index[write_buffer[bit]]] ^= 1
-        bases[macro] = values
+        return values
+
+    for macro in macros:
+        bases[macro] = zeroed(functional, 0, macro)
+    for number, (key, values) in enumerate(probes[1:], 1):
+        bases[key] = zeroed(values, number, key[2:])
+    words = random.Random(arguments.seed + 2)
+
+    def word_load(key):
+        values = list(bases[key])
+        for bit in range(len(bypass[(0, key.split(":")[-1])])):
+            values[flop_index[write_buffer[bit]]] = words.randint(0, 1)
+        return values
 
     shift_loads = [patterns.random_load() for _ in range(arguments.random_loads)]
     shift_loads += [bases["R0"], bases["R1"], bases["B"], bases[macros[0]]]
@@ -781,7 +844,8 @@ def main():
             if number not in patterns.fsm_flop and flops[number] not in selects:
                 flipped[number] ^= 1
         shift_loads.append(flipped)
-    direct_loads = [bases[key] if number is None else patterns.flip(bases[key], number) for key, number in plan]
+    direct_loads = [bases[key] if number is None else word_load(key) if isinstance(number, tuple)
+                    else patterns.flip(bases[key], number) for key, number in plan]
     flip_of = plan
 
     # Shift stimulus: each load's flop p of a chain gets its bit at cycle
@@ -900,34 +964,44 @@ def main():
     base_capture = {which: observed["direct"][number] for number, (which, flip) in enumerate(flip_of)
                     if flip is None}
     # In F_m the bypass word of macro m is zero, so its fail flag must stay low.
-    zeroed = sum(1 for macro in macros
-                 if observed["direct"][flip_of.index((macro, None))][flop_index[collars[macro][1]["fail_q"]]] == 0)
-    print(f"{PROGRAM}: {zeroed} of {len(macros)} functional bases F_m kept macro m's fail flag low "
-          f"(bypass word zero)")
+    low = [key for key in bases if key not in ("R0", "R1", "B")
+           if observed["direct"][flip_of.index((key, None))][
+               flop_index[collars[key.split(":")[-1]][1]["fail_q"]]] == 0]
+    print(f"{PROGRAM}: {len(low)} of {len(bases) - 3} functional bases F_m, S_m and Q_m kept macro m's fail flag "
+          f"low (bypass word zero)")
     changed_by = {}
+    word_changed = {}
     for number, (which, flip) in enumerate(flip_of):
         if flip is None:
             continue
         seen = observed["direct"][number]
-        changed_by.setdefault(flip, set()).update(
-            index for index, value in enumerate(seen) if value != base_capture[which][index])
+        changed = {index for index, value in enumerate(seen) if value != base_capture[which][index]}
+        if isinstance(flip, tuple):
+            word_changed.setdefault(which.split(":")[-1], set()).update(changed)
+        else:
+            changed_by.setdefault(flip, set()).update(changed)
     rows = []
     for macro in macros:
         cone = cones[macro]
         after = {flop_index[flop] for flop in cone["after"]}
         before = [flop_index[flop] for flop in cone["before"]]
         seen_inputs = [number for number in before if changed_by.get(number, set()) & after]
-        reached = set()
+        reached = word_changed.get(macro, set()) & after
         for number in before:
             reached |= changed_by.get(number, set()) & after
         rows.append((macro, cone["cell"], len(seen_inputs), len(before), len(reached), len(after),
-                     len(cone["gates"]), sorted(set(before) - set(seen_inputs))))
+                     len(cone["gates"]), sorted(set(before) - set(seen_inputs)), sorted(after - reached)))
 
     print()
     print(f"{'macro':52} {'cell':17} {'inputs seen':>13} {'after changed':>14}")
-    for macro, cell, seen, total, reached, after, gates, unseen in rows:
+    for macro, cell, seen, total, reached, after, gates, unseen, unchanged in rows:
         print(f"{macro:52} {cell:17} {seen:>6} / {total:<5} {reached:>6} / {after:<6}")
-    for macro, cell, seen, total, reached, after, gates, unseen in rows:
+    with open(os.path.join(arguments.work, "macro_detail.txt"), "w") as file:
+        for macro, cell, seen, total, reached, after, gates, unseen, unchanged in rows:
+            file.write(f"macro {macro} {cell} inputs {seen}/{total} after {reached}/{after}\n")
+            file.write("".join(f"  unseen input {flops[number]}\n" for number in unseen))
+            file.write("".join(f"  unchanged after {flops[number]}\n" for number in unchanged))
+    for macro, cell, seen, total, reached, after, gates, unseen, unchanged in rows:
         for number in unseen[:8]:
             print(f"  unseen input of {macro}: {flops[number]}")
         if len(unseen) > 8:
@@ -935,6 +1009,8 @@ def main():
     with open(os.path.join(arguments.work, "macro_table.txt"), "w") as file:
         for row in rows:
             file.write(" ".join(str(item) for item in row[:7]) + "\n")
+    if arguments.quick:
+        print("(--quick: no flips, so the table above counts nothing)")
 
     print()
     for line in (errors + problems)[:60]:
