@@ -356,6 +356,39 @@ inversion count, is written by the flow's scan stitch script
 scan shift simulation of run 11 shifted through all 16 chains of the final
 netlist in this order and passed.
 
+6.3 Scan capture
+----------------
+
+``make capture-sim`` (part of ``make signoff``) runs
+``scripts/scan_capture_sim.py`` on the final netlist and the chain map. It
+loads all 16 chains through ``scan_in`` at 10 ns with ``test_mode`` at 1 and
+the resets inactive, drops ``scan_en`` 10 ns before one capture edge of
+``clk``, raises it again and shifts every chain out through ``scan_out``.
+Every flop is compared after the load, after the capture and at
+``scan_out`` with a reference that does not come from the netlist: the RTL
+of ``design.json`` with the bench's SRAM models, run in Verilator, loaded
+with the same register state by name, clocked once with ``scan_en`` at 0 and
+read back. Per-bit changes of each macro's input registers, found from the
+netlist as the flops in the fan-in of the macro's pins, are written straight
+into the flops of both models to count, per macro, the input register bits
+whose change reaches a capture register through the bypass and the
+registers after the read data that the bypass changes.
+
+On run 22's final netlist (commit b45ffb4) the simulation passed in 8.3
+minutes: 10 scan loads (4 random, 4 directed, 2 with every macro input
+register flipped) with 40,010 ``scan_out`` values, and 7,556 direct loads,
+all equal to the RTL. Every input register bit of the 16 rule banks
+(274 each) and 488 of the 491 input bits of the six table macros reach a
+capture register through the bypass; every register after the read data of
+the six table macros changes with the bypass, and 33 to 35 of the 35 of each
+bank (the hit flag of 13 banks and the parity-error flag of 4 stayed
+unchanged under these loads; a hit needs a rule word that matches the key,
+which the loads do not build). The run leaves unseen the reset terms
+(``rst_n`` and ``presetn`` are held inactive), the functional ``pclk`` input
+of the test clock mux, the inputs and outputs of the block (held at 0 and not
+compared), the macro arrays and their read paths, which MBIST covers, and
+all timing, as the models have no delays.
+
 7. Constraint exceptions
 ========================
 

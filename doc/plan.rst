@@ -465,6 +465,35 @@ front of each macro is observable and the logic behind it controllable
 through scan. The bypass function is given in the interface document,
 section 11.
 
+A scan capture simulation of the final netlist
+(``scripts/scan_capture_sim.py``, ``make capture-sim``, part of
+``make signoff``) loads the chains at 10 ns, captures once in test mode and
+unloads, and compares every flop with the RTL run in Verilator with the
+bench's SRAM models, loaded by register name and clocked once with
+``scan_en`` at 0. Netlist flops map to RTL registers by the names Yosys gives
+them when it flattens the hierarchy: 3,992 directly, 9 through the two state
+registers that synthesis re-encodes one-hot (the MBIST state, 3 bits to 6,
+and the access slot kind, 2 bits to 3, read from the synthesis log), and 24
+RTL register bits that synthesis finds constant are loaded with their
+constant and checked to keep it; none is merged, and a flop that maps to
+nothing stops the run. Directed loads flip each input register of each
+macro from bases in which its collar's fail flag sees any change of the
+bypass word (collars on the BIST side with address and controls at 0, or on
+the function with the write buffer set so that the bypass word is zero),
+with the table macros' slot selected. On run 22's final netlist it passed
+in 8.3 minutes with 10 scan loads and 7,556 direct loads. All 4,384 input
+register bits of the banks and 488 of the 491 of the table macros reached a
+capture register through the bypass, and 543 of the 560 registers after the
+banks' read data and all 298 after the table macros' changed with the
+bypass. The unseen inputs are the second-level enables' ``valid_3`` (two
+macros) and one ``pointer_flag_3``, the unchanged registers the banks' hit
+(13 banks) and parity-error (4 banks) flags. Resets, the functional
+``pclk`` path, the ports, the macro arrays and timing are outside it.
+``make capture-sim-failing`` shows it failing on a flop that maps to no RTL
+register, on chain 5 reversed in the chain map and on one bank bypass bit
+tied to 0; CI runs only the missing-netlist case, because it builds no final
+netlist.
+
 10. Memory BIST
 ===============
 
