@@ -182,7 +182,7 @@ $(BUILD_DIR)/3_3_scan_stitch.odb: $(STAMP)/scan_stitch.sha
 # 4 Clock tree and repair
 # -----------------------------------------------------------------------------
 
-.PHONY: cts route eco finish signoff scan-sim reset-sim final-checks grt-clock
+.PHONY: cts route eco finish signoff scan-sim capture-sim capture-sim-failing reset-sim final-checks grt-clock
 
 cts:    $(BUILD_DIR)/4_cts.odb
 route:  $(BUILD_DIR)/5_route.odb
@@ -281,6 +281,21 @@ scan-sim: $(BUILD_DIR)/6_final.odb
 	python3 scripts/scan_shift_sim.py --netlist $(BUILD_DIR)/final/salvia_pcl.v \
 	    --chains $(BUILD_DIR)/scan_chains.txt --work build/scan_sim
 
+# Scan capture against the RTL in test mode, with every macro's bypass
+# exercised (doc/plan.rst section 9). The FSM encodings come from the
+# synthesis log beside the chain map.
+capture-sim: $(BUILD_DIR)/6_final.odb
+	python3 scripts/scan_capture_sim.py --netlist $(BUILD_DIR)/final/salvia_pcl.v \
+	    --chains $(BUILD_DIR)/scan_chains.txt --work build/capture_sim
+
+# The same simulation must fail on a flop that maps to no RTL register, a
+# chain map with one chain's order reversed and a netlist with one bank
+# bypass bit tied to 0. These need the final netlist, which CI does not
+# build, so they run here; ci-failing runs only the missing-netlist case.
+capture-sim-failing: $(BUILD_DIR)/6_final.odb
+	python3 tests/checks/capture_failing.py --netlist $(BUILD_DIR)/final/salvia_pcl.v \
+	    --chains $(BUILD_DIR)/scan_chains.txt --work build/capture_sim_failing
+
 reset-sim:
 	python3 scripts/reset_x_sim.py --work build/reset_sim
 
@@ -338,7 +353,7 @@ signoff:
 # clock check reads the main run's parasitics, so it runs after the main run
 # whatever its verdict, which the recipe judges at the end.
 SIGNOFF_RUNS := signoff-full ir-mbist ir-ss ir-offset-func ir-offset-mbist ir-offset-ss \
-                scan-sim reset-sim final-checks
+                scan-sim capture-sim capture-sim-failing reset-sim final-checks
 
 .PHONY: signoff-full release ir-mbist ir-ss ir-offset-func ir-offset-mbist ir-offset-ss
 
