@@ -60,6 +60,11 @@ export TREE_SRAM_CELL            := BUFx16f
 export TREE_SRAM_STEP            := 100
 export TREE_SRAM_VT              := SL
 
+# The SRAM branch starts at the clk port. Taken off the register tree's
+# trunk and top buffer instead (spine), it reached the far banks later, and
+# their advance at FF fell below zero on global route parasitics (run 23).
+export TREE_SRAM_TAP             := port
+
 # The wide rule on the SRAM branch gained about 20 ps of advance at FF, but
 # the router left other wires 24 nm from the wide ones, which sign-off's
 # routing check fails and the router's own check passes (run 21), so the
@@ -125,7 +130,7 @@ export ECO_LEG_BUFFERS           := 6
 # Stamps
 # -----------------------------------------------------------------------------
 
-TREE_SETTINGS   = $(TREE_LEAF_FANOUT) $(TREE_LEAF_SPAN) $(TREE_LEAF_CELL) $(TREE_MIDDLE_FANOUT) $(TREE_MIDDLE_SPAN) \
+TREE_SETTINGS   = $(TREE_SRAM_TAP) $(TREE_LEAF_FANOUT) $(TREE_LEAF_SPAN) $(TREE_LEAF_CELL) $(TREE_MIDDLE_FANOUT) $(TREE_MIDDLE_SPAN) \
                   $(TREE_MIDDLE_CELL) $(TREE_UPPER_FANOUT) $(TREE_UPPER_SPAN) $(TREE_UPPER_CELL) $(TREE_TRUNK_CELL) \
                   $(TREE_SRAM_FANOUT) $(TREE_SRAM_SPAN) $(TREE_SRAM_CELL) $(TREE_SRAM_STEP) $(TREE_SRAM_VT) $(TREE_SRAM_WIDE) \
                   $(TREE_TRUNK_STEP) $(TREE_GATE_CELL) $(CLOCK_PAD_CELL) $(CLOCK_PAD_PS) $(CLOCK_BALANCE_WINDOW) $(CLOCK_ADVANCE_FLOOR) $(CLOCK_ADVANCE_ALLOWANCE)

@@ -56,6 +56,7 @@ SRAM_GROUP = dict(fanout=int(os.environ.get("TREE_SRAM_FANOUT", "4")),
                   span=float(os.environ.get("TREE_SRAM_SPAN", "80")),
                   cell=os.environ.get("TREE_SRAM_CELL", "BUFx16f"),
                   step=float(os.environ.get("TREE_SRAM_STEP", "100")))
+SRAM_TAP     = os.environ.get("TREE_SRAM_TAP", "port")
 TRUNK_CELL   = os.environ.get("TREE_TRUNK_CELL", "BUFx24")
 TRUNK_STEP   = float(os.environ.get("TREE_TRUNK_STEP", "120"))
 GATE_CELL    = os.environ.get("TREE_GATE_CELL", "ICGx4_ASAP7_75t_R")
@@ -179,14 +180,16 @@ def trunk(prefix, nodes):
     distance = abs(top["x"] - port_x) + abs(top["y"] - port_y)
     stages = max(1, int(distance // TRUNK_STEP) + 1)
     children = [top]
+    spine = [top]
     for stage in reversed(range(stages)):
         fraction = stage / stages
         x = port_x + (top["x"] - port_x) * fraction
         y = port_y + (top["y"] - port_y) * fraction
         children = [new_buffer(TRUNK_CELL, f"{prefix}_trunk_{stage}", x, y, children)]
+        spine.insert(0, children[0])
     children[0]["pin"].connect(port.getNet())
     print(f"clock_tree: {prefix} trunk of {stages} buffers over {distance:.0f} um to its top buffer")
-    return top
+    return spine
 
 
 # -----------------------------------------------------------------------------
@@ -269,7 +272,7 @@ while depth == 0 or len(nodes) > UPPER["fanout"]:
     if depth == 1:
         nodes += branch_nodes
     print(f"clock_tree: upper level {depth}, {len(nodes)} nodes")
-trunk("clock", nodes)
+spine = trunk("clock", nodes)
 
 # In test mode the APB registers take clk through the test clock mux and the
 # pclk tree after it, which the tree builder adds in the next step. Hung on the
@@ -294,24 +297,54 @@ for index, node in enumerate(mux_nodes):
 # 400 um from the port, which took the LVT branch to within 30 ps of their
 # registers at the slow corner, so the branch is built in SLVT. The advance
 # step pads each macro to its target with delay cells.
-port_x, port_y = port_point()
-chains = []
-for index, group in enumerate(bisect(macro_pins, SRAM_GROUP["fanout"], SRAM_GROUP["span"])):
-    x, y = centroid(group)
-    node = new_buffer(SRAM_GROUP["cell"], f"sram_clock_group_{index}", x, y, group, SRAM_VT)
-    group_x, group_y = node["x"], node["y"]
-    from_port = abs(group_x - port_x) + abs(group_y - port_y)
-    stages = int(from_port // SRAM_GROUP["step"]) + 1
-    for stage in reversed(range(stages)):
-        fraction = stage / stages
-        node = new_buffer(TRUNK_CELL, f"sram_clock_repeater_{index}_{stage}",
-                          port_x + (group_x - port_x) * fraction,
-                          port_y + (group_y - port_y) * fraction, [node], SRAM_VT)
-    chains.append(node)
-    print(f"clock_tree: sram group {index}, {len(group)} macros, {stages} repeaters over {from_port:.0f} um from the port")
-port_x, port_y = port_point()
-root = new_buffer(TRUNK_CELL, "sram_clock_root", port_x, port_y, chains, SRAM_VT)
-root["pin"].connect(port.getNet())
+# With TREE_SRAM_TAP = spine, each pair takes its clock off the register
+# tree's trunk or top buffer, whichever is nearest, through a root driver of
+# its own beside that buffer. On run 22's placement the far banks came out
+# later than from the port (run 23), so the port is the default.
+def spine_branch():
+    taps = [{"x": node["x"], "y": node["y"], "net": node["inst"].findITerm("Y").getNet(),
+             "name": node["inst"].getName(), "heads": []} for node in spine]
+    for index, group in enumerate(bisect(macro_pins, SRAM_GROUP["fanout"], SRAM_GROUP["span"])):
+        x, y = centroid(group)
+        node = new_buffer(SRAM_GROUP["cell"], f"sram_clock_group_{index}", x, y, group, SRAM_VT)
+        tap = min(taps, key=lambda t: abs(t["x"] - node["x"]) + abs(t["y"] - node["y"]))
+        group_x, group_y = node["x"], node["y"]
+        distance = abs(group_x - tap["x"]) + abs(group_y - tap["y"])
+        stages = int(distance // SRAM_GROUP["step"]) + 1
+        for stage in reversed(range(stages)):
+            fraction = stage / stages
+            node = new_buffer(TRUNK_CELL, f"sram_clock_repeater_{index}_{stage}",
+                              tap["x"] + (group_x - tap["x"]) * fraction,
+                              tap["y"] + (group_y - tap["y"]) * fraction, [node], SRAM_VT)
+        tap["heads"].append(node)
+        print(f"clock_tree: sram group {index}, {len(group)} macros, tap {tap['name']}, "
+              f"{stages} repeaters over {distance:.0f} um")
+    for number, tap in enumerate(t for t in taps if t["heads"]):
+        root = new_buffer(TRUNK_CELL, f"sram_clock_root_{number}", tap["x"], tap["y"], tap["heads"], SRAM_VT)
+        root["pin"].connect(tap["net"])
+
+
+if SRAM_TAP == "spine":
+    spine_branch()
+else:
+    port_x, port_y = port_point()
+    chains = []
+    for index, group in enumerate(bisect(macro_pins, SRAM_GROUP["fanout"], SRAM_GROUP["span"])):
+        x, y = centroid(group)
+        node = new_buffer(SRAM_GROUP["cell"], f"sram_clock_group_{index}", x, y, group, SRAM_VT)
+        group_x, group_y = node["x"], node["y"]
+        from_port = abs(group_x - port_x) + abs(group_y - port_y)
+        stages = int(from_port // SRAM_GROUP["step"]) + 1
+        for stage in reversed(range(stages)):
+            fraction = stage / stages
+            node = new_buffer(TRUNK_CELL, f"sram_clock_repeater_{index}_{stage}",
+                              port_x + (group_x - port_x) * fraction,
+                              port_y + (group_y - port_y) * fraction, [node], SRAM_VT)
+        chains.append(node)
+        print(f"clock_tree: sram group {index}, {len(group)} macros, {stages} repeaters over {from_port:.0f} um from the port")
+    port_x, port_y = port_point()
+    root = new_buffer(TRUNK_CELL, "sram_clock_root", port_x, port_y, chains, SRAM_VT)
+    root["pin"].connect(port.getNet())
 print(f"clock_tree: {created['cells']} buffers in all")
 
 # -----------------------------------------------------------------------------
