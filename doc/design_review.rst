@@ -220,3 +220,77 @@ first, serious ones before lesser ones, and those of the second reading last.
      - Signoff run, IR at TT in ``func`` and ``mbist`` with the bump array
        centred, and again with each rail's lattice at its worst offset
        found in run 13 (``make ir-offset``).
+
+3. Review of the SRAM clock plan
+================================
+
+The SRAM clock plan of the clock tree section was read again after the
+fifth attempt at the advance at FF, by a reviewer who had no part in it and
+had only the requirements and the plan. The reviewer worked bank 1 and the
+stage-one first table at SS and FF from the stage table of the plan. The
+findings are given in the next table.
+
+.. list-table:: Findings of the SRAM clock plan review
+   :header-rows: 1
+   :widths: 34 8 36 22
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The window's lower bound leaves out the 10 ps hold uncertainty and
+       OCV. With both, a macro input fed over 20 ps of logic needs about
+       62 ps of advance at bank 1 at FF, where it has 5.8 ps, and about
+       71 ps at SS, where it has 54.2 ps.
+     - Serious
+     - None to the window, which stays the plan's proxy. The plan now
+       says that the hold itself is judged by sign-off at both corners
+       with the uncertainty and OCV, and the bound stays open.
+     - Signoff run, hold in every mode at SS and FF; clock check, SRAM
+       advance at FF (open)
+   * - The advance is measured against the mean of all registers around
+       a macro, 264 launch and 35 capture registers at bank 1, which
+       bounds neither the earliest launch register nor the latest capture
+       register. In ``mbist`` the collar registers beside the bank launch
+       its inputs, not the write buffer.
+     - Serious
+     - Not fixed. The plan states the weakness and names the two figures
+       for each mode that would judge the bounds. The clock check keeps
+       the mean.
+     - Not covered
+   * - Every layer variant moved the register tree and the SRAM branch
+       together, so moving only the branch to M6 and M7 was not judged.
+     - Serious
+     - Not fixed. No command for one net's layer range was found in the
+       installed router, and the non-default rule's wide form failed
+       sign-off routing (run 21). Listed as the next lead in the run 23
+       record.
+     - Not covered
+   * - The upper bound uses the access time at FF without OCV. With 5% OCV
+       on both paths the largest advance, 145.5 ps at SS, comes within
+       3 ps of 175 ps.
+     - Lesser
+     - None. The read data's hold at every capture register is timed by
+       sign-off at both corners with OCV.
+     - Signoff run, hold at SS and FF
+   * - The balance step pads capture groups up to 10 ps past the latest
+       group, which could take the 56 ps skew over 60 ps.
+     - Lesser
+     - None needed. The measured skew includes the pads: 55.5 ps at SS in
+       run 22.
+     - Clock check, skew at SS in ``func`` and ``mbist``
+   * - In the test modes the clock gates' test enable is held at 1, and
+       OpenSTA passes no clock through such a gate, so the registers
+       behind the two gates could go untimed in ``shift``.
+     - Lesser
+     - None. Sign-off times registers behind a gate whose enable is held
+       at 1, and its checks of timed endpoints pass in every mode.
+     - Signoff run, timing in ``shift`` and ``capture``
+   * - The register tree's listed stages sum to 330 ps, not the 337 ps
+       given, a note on the far banks' lead (90 and 35 ps) did not match
+       the routed table, and the delay cells were said to shrink as the
+       registers' stages do, where they shrink to 0.53 against 0.65.
+     - Lesser
+     - Plan corrected: the total removed, the note dated to run 16's
+       placed estimate, the ratios given.
+     - Plan, clock tree section

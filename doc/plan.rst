@@ -405,7 +405,7 @@ the mux is built by OpenROAD's tree builder together with the rest of the
 ``pclk`` tree.
 
 At the slow corner, with wire estimated on M5, the stages take 27, 51, 55,
-70, 48, 41 and 38 ps on the longest path, 337 ps in all, and the registers'
+70, 48, 41 and 38 ps on the longest path, and the registers'
 arrivals span 295 to 362 ps before balancing. The balance step then pads each
 middle buffer whose registers arrive more than 15 ps ahead of the latest
 group with BUFx4f cells of about 18 ps each. On run 11's placement, after
@@ -444,9 +444,9 @@ these bounds.
   20 ps. A lead of at least 50 - 20 = 30 ps meets that hold without buffers
   on the 256 write data and address pins of every macro.
 
-The far banks still arrive only about 90 ps ahead of their registers at the
-slow corner with no delay cells, which leaves about 35 ps at the fast
-corner. The balance step therefore pads the middle buffers that feed a
+On the placed estimate of run 16 the far banks arrived only about 90 ps
+ahead of their capture registers at the slow corner with no delay cells,
+which left about 35 ps at the fast corner. The balance step therefore pads the middle buffers that feed a
 macro's capture registers up to the macro's arrival plus 100 ps at the slow
 corner, but never more than 10 ps past the latest group.
 
@@ -464,6 +464,78 @@ banks 4 and 5, whose group net and first chain pieces run on M4, but the
 router left other wires at minimum spacing beside the wide ones, which
 sign-off's routing check failed and the router's own check did not see. The rule is therefore off,
 and the advance at FF stays open.
+
+The advance is judged against the mean clock arrival of every register
+around a macro, those that drive its inputs and those that take its read
+data. For a bank that is 299 registers, of which 256 are the shared write
+buffer in the south-east control column, up to 250 um from the far banks.
+The next table gives the stages on run 22's routed layout for the latest
+bank and for a table beside the port, with arrivals in ps at SS and FF.
+
+=================================== ============== ============== ============================
+Point                               Bank 1         Stage-one      Note
+                                                   first table
+=================================== ============== ============== ============================
+clk port to SRAM root output        43.6 / 26.0    43.6 / 26.0    beside the port
+Last repeater output                240.9 / 180.7  73.2 / 47.1    4 and 1 BUFx24, 100 um apart
+Pair driver output                  281.4 / 210.4  96.2 / 64.3    BUFx16f beside the pins
+Delay cells                         none           198.7 / 118.3  4 cells, set at SS
+Macro clock pin                     284.3 / 213.3  201.2 / 120.7
+Register tree top buffer output     149.1 / 101.1  149.1 / 101.1  common to every register
+Write buffer clock gate output      268.6 / 176.1  268.6 / 176.1
+Registers around the macro, mean    338.5 / 219.0  332.0 / 219.7  264 and 71 launch registers
+Advance                             54.2 / 5.8     130.8 / 99.0
+=================================== ============== ============== ============================
+
+On run 22's routed layout the window's upper bound is met at both corners
+at every macro, the largest advance being 145.5 ps at SS, and the lower
+bound is met at SS at every macro. At FF it is met at 16 of the 22 macros.
+Banks 1 and 4 to 7 and the destination port's first table keep 5.8 to
+20.4 ps. At the tables beside the port the delay cells make up most of the
+lead. They shrink at FF to 0.53 of their SS delay, more than the
+registers' own stages, so these macros have the most margin at SS and
+still 99 ps at FF. At a far bank
+the lead is the difference of two paths of about 300 um that share only the
+port. The register path to the write buffer runs through the tree's trunk,
+top, upper stage, clock gate, middle and leaf buffers, and its delay at FF
+is 0.65 of that at SS. The SRAM path is four long repeater segments and
+keeps 0.75, so 54 ps at SS leaves 6 ps at FF.
+
+A branch taken off the register tree, as the architecture first drew it,
+shares the tree's wire only up to the point where the macro's registers
+part from it. For the banks that is the top buffer, since the write buffer
+hangs below the south upper buffer and the bank channels below the north
+ones, and from the top the far banks still lie 110 to 200 um away. The
+flow can build the branch so (setting ``TREE_SRAM_TAP = spine``): each pair
+takes its clock from the nearest of the trunk and top buffers through a
+root driver of its own. On run 22's placement and global route this left
+bank 4 at -25.6 ps at FF, and at -67.8 ps with repeaters every 60 um,
+against 26.8 ps for the branch from the port on the same estimate (run 23).
+The top buffer's output arrives at 101 ps at FF, by way of a trunk that is
+as much wire as the branch, and the chains from the top then add the same
+repeater and pair driver stages again. Routing every clock net on M6 and
+M7, whose resistance is about 12 ohm/um against 19 on M5, sped the
+register tree as much as the branch and gave 4.9 ps, and M5 to M7 gave
+29.1 ps, both on the global route estimate, which read 21 ps above the
+routed result in run 22. The branch from the port therefore stays, and the
+lower bound at the far banks at FF stays open.
+
+The window is the plan's own proxy. Sign-off times hold at every macro
+input and capture register at both corners with the uncertainty and OCV,
+and run 22 met it with the post-route repair's hold cells. Measured
+against the mean of all registers around a macro, the window bounds
+neither the earliest launch register, which sets the macro input hold, nor
+the latest capture register, which sets the read-data hold. Two figures
+for each mode, the least advance over the launch registers with each
+path's own shortest delay and the largest over the capture registers,
+would judge the bounds directly. The clock check still reports the mean,
+as in release 1.0.
+
+A lead that scales with the corner at the far banks needs the registers
+around them, the write buffer first, to be clocked through stages that
+shrink less at FF than the branch does, for example a register tree of
+faster cells padded back to the same SS insertion. That changes every
+register's hold at FF and is not built.
 
 7.4 Limits
 ----------
