@@ -628,11 +628,57 @@ while 1 {
     }
 }
 
-set violations 0
-if {[file exists $report/5_3_eco_drc.rpt]} {
-    set channel [open $report/5_3_eco_drc.rpt]
-    set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+proc route_violations {file} {
+    if {![file exists $file]} {
+        return {0 {}}
+    }
+    set channel [open $file]
+    set text [read $channel]
     close $channel
+    set nets {}
+    foreach {line names} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+        foreach {match name} [regexp -all -inline {net:(\S+)} $names] {
+            if {$name ni {VDD VSS} && $name ni $nets} {
+                lappend nets $name
+            }
+        }
+    }
+    return [list [regexp -all -line {^\s*violation type:} $text] $nets]
+}
+
+# Cleanup rounds
+# After a DRT-1231 retry the router can stall on a few hundred markers
+# (276 in run 24, from iteration 3 to 64). The nets at the markers lose
+# their wires and are routed again from their guides.
+lassign [route_violations $report/5_3_eco_drc.rpt] violations nets
+for {set round 1} {$violations > 0 && $round <= 3} {incr round} {
+    set destroyed 0
+    foreach name $nets {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            incr destroyed [destroy_wire $net]
+        }
+    }
+    puts "eco: cleanup round $round, $violations violations, $destroyed nets rerouted"
+    utl::teeStringBegin
+    set failed [catch {detailed_route \
+                           -output_drc            $report/5_3_eco_drc.rpt \
+                           -droute_end_iter       $::env(DETAIL_ROUTE_ITERATIONS) \
+                           -drc_report_iter_step  10 \
+                           -verbose               1} message]
+    set output [utl::teeStringEnd]
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+    if {$failed && ![llength $pins]} {
+        error $message
+    }
+    foreach {line pin} $pins {
+        set iterm [$block findITerm $pin]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            puts "eco: DRT-1231 at $pin, rerouting net [[$iterm getNet] getName]"
+            destroy_wire [$iterm getNet]
+        }
+    }
+    lassign [route_violations $report/5_3_eco_drc.rpt] violations nets
 }
 puts "eco: $violations routing violations"
 check_antennas -report_file $report/5_3_eco_antennas.rpt
