@@ -134,22 +134,37 @@ reasoning, and are not yet closed.
   holds because all four loads that the RTL makes are odd.
 - The bench never moves `scan_en`, because the scan chains exist only in the
   layout, so the assertions on its rules judge a constant input (run 12).
+  The scan capture simulation moves it on the final netlist instead.
 - The collar registers hold their reset values in the bench's test mode, so
-  no assertion covers them as sources of the flow's bypass exception, and the
-  READ_DATA check of the bypass skips a table read when a lookup of another
-  row came between (run 12).
-- The SRAM clock branch reaches the far banks, up to 400 um from the `clk`
-  port, only 5.8 ps ahead of their registers at FF in runs 18 and 22. Three trees
-  were tried for it (run 16): LVT chains, chains from the register trunk and
-  SLVT chains with the registers around those banks padded later. The
-  fourth attempt, the wide routing rule (runs 19 to 21), reached 28.8 ps at
-  bank 4 but failed sign-off's routing spacing, and is off by default. Banks 4 and 5 would also need their group net and the first
-  pieces of their chain, on M4, made faster.
+  no assertion of the bench covers them as sources of the flow's bypass
+  exception, and the READ_DATA check of the bypass skips a table read when a
+  lookup of another row came between (run 12). The capture simulation loads
+  them through the chains and compares them with the RTL.
+- The capture simulation leaves three table macro input bits unseen
+  (`valid_3` of both second-level port tables and one `pointer_flag_3`), and
+  the banks' hit flag (13 banks) and parity-error flag (4 banks) never
+  change under its loads. Its per-macro counts rest on loads written into
+  the flops, and the planted bypass fault was found by those loads, not by
+  the ten loads shifted through the chains.
+- The SRAM clock branch reaches the far banks, about 300 um from the `clk`
+  port and from the write buffer, only 5.8 ps ahead of their registers at
+  FF in runs 18 and 22. Five attempts missed the plan's 30 ps: LVT chains
+  and chains from the register trunk (run 16), SLVT chains with padding
+  (runs 16 to 18), the wide routing rule (runs 19 to 21, 28.8 ps routed but
+  failing sign-off's routing spacing, off by default) and the branch taken
+  off the register tree's trunk and top (run 23, -25.6 ps on global route,
+  setting `TREE_SRAM_TAP`). The advance is measured against the mean of
+  all registers around a macro, which bounds neither the earliest launch
+  nor the latest capture register (design review, section 3).
+- The spare cells have not been used by a metal-only change, so no ECO has
+  yet shown that one can be wired in metal alone.
 - The router and sign-off's routing check disagree on the spacing beside a
   wire of a non-default rule: the router left 24 nm where sign-off asks
   72 nm, and its own check finds nothing there (run 21).
 - The ECO's incremental detailed route visits the whole die in its first
-  iterations, so each ECO costs about 45 minutes however small it is.
+  iterations, so each ECO costs about 45 minutes however small it is. After
+  a DRT-1231 retry it stalled at 276 markers in run 24, which the cleanup
+  rounds added then were written to clear.
 - The IR figures rest on a bump map with each rail's bumps on a 50 um
   lattice; the worst offset of each lattice that the chip may give is run
   by `make signoff` (run 13 found it), but positions between the 12.5 um
