@@ -28,25 +28,31 @@ Release 1.0 is commit b45ffb4, and its run of record is run 22: `make
 signoff` from an empty build folder at that commit ended SIGNOFF PASS with
 28 checks passed, and `make release` (`signoff run --release`) on the same
 final database then ended SIGNOFF PASS with 29 checks passed, its figures
-equal to `runs/signoff.csv`. Later commits change only the records and
-documents. Run 22 rebuilt run 18's layout from nothing, with the same ECO
-cells and the same sign-off figures.
+equal to `runs/signoff.csv`. The figures of the table below are run 22's.
 
 One item is still open, and the block is therefore not signed off as a
 whole. The project's own clock check fails on the SRAM clock advance at FF,
-5.8 ps at bank 1 in `func` against the plan's 30 ps (4.5 to 18.9 ps over the four modes), and the item
-stands in `signoff/pending` (section 4). The sign-off command does not
-measure this advance, so its release passed with the item open. Every other
-own check passes.
+5.8 ps at bank 1 in `func` against the plan's 30 ps (4.5 to 18.9 ps over the
+four modes), and the item stands in `signoff/pending` (section 4). The
+sign-off command does not measure this advance, so its release passed with
+the item open. Every other own check passes.
 
-Run 19 found the cause of the small advance: the SRAM branch's 100 um
-segments of minimum-width wire, whose delay does not shrink at FF. Runs 20
-and 21 routed the branch on a wide rule. Run 21, `make signoff` from an
-empty build folder at commit 25f55e8, took the least advance at FF to
-28.8 ps (bank 4), still under 30 ps, and failed sign-off on 32 routing
-spacing markers beside the wide wires, which the router's own check does
-not see. The rule is a setting, `TREE_SRAM_WIDE`, off by default. The RTL is
-frozen at commit 2d9f940, and the outline at 231.498 x 347.490 um of core.
+Since release 1.0 the flow has gained spare cells (49 groups of eight over
+every logic region, plan section 5.5), a scan capture simulation of the
+final netlist against the RTL in test mode, run by `make signoff` beside the
+shift simulation (plan section 9), a clock check on global route parasitics
+(`make grt-clock`) and a count of the post-route hold cells
+(`scripts/hold_cells.py`). A fifth attempt at the SRAM advance, the branch
+taken off the register tree's trunk and top buffer, reached the far banks
+later than the branch from the port (run 23), so the clock tree is release
+1.0's. Run 24, `make signoff` from an empty build folder with these
+changes, stopped in the ECO route at 276 markers after a DRT-1231 retry;
+the ECO route gained cleanup rounds, and the run went on from the ECO stage
+(`runs/24_run_of_record.rst`). Release 1.1 is not made: it waits on that
+run's sign-off and release, and the SRAM advance at FF stays open in it.
+
+The RTL is frozen at commit 2d9f940, and the outline at 231.498 x 347.490
+um of core.
 
 The table below gives each target of the specification with the measured
 figure, the run that produced it and the commit of that run.
@@ -78,10 +84,13 @@ figure, the run that produced it and the commit of that run.
 | SRAM clock advance, SS and FF | plan's 30 to 175 ps | SS 54.2 to 145.5 ps; FF 5.8 ps at bank 1 (open) | run 22 | b45ffb4 |
 
 Every figure of the table equals that of run 18 (commit b625223), which
-run 22 reproduced. The records of runs 12 to 22 in `runs/` give the bench
+run 22 reproduced. The records of runs 12 to 24 in `runs/` give the bench
 changes, the IR at the worst bump offset, the hand-off views, the mutant
-proof, the clock tree trials, the wide rule for the SRAM branch and the run
-of record.
+proof, the clock tree trials, the wide rule and the spine taps for the SRAM
+branch, and the runs of record. The scan capture simulation passed on run
+22's final netlist in 8.3 minutes, with all 4,384 bank input bits and 488 of
+the 491 table macro input bits reaching a capture register through the
+bypass (plan section 9).
 
 ## 2. Building
 
@@ -94,7 +103,8 @@ changes.
 |---|---|
 | `make synth` | synthesized netlist at SS, LVT and RVT |
 | `make floorplan` | outline, macros, pins, taps and power grid |
-| `make place` | scan flops, global and detailed placement |
+| `make place` | scan flops, global placement, spare cells, scan stitching and detailed placement |
+| `make grt-clock` | the clock tree and global route, then the clock check on global route parasitics |
 | `make signoff` | every stage to GDS (from nothing in a clean checkout, or the stages whose inputs changed), then `signoff run`, IR in mbist and at SS, and the project's own scripts |
 | `make release` | `signoff run --release` on the final database, after `make signoff` has recorded its figures |
 | `make handoff` | the hand-off views of section 8 of the integration notes, from the final database into `build/flow/handoff/` |
@@ -117,7 +127,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `tests/` | the generated test cases, the own checks' failing inputs and the equivalence proof of the surviving MBIST mutant |
 | `constraints/` | one SDC per mode (`func`, `mbist`, `shift`, `capture`) and the flow's SDC |
 | `flow/` | synthesis, floorplan, power grid, placement, scan, clock tree, routing and finishing scripts |
-| `scripts/` | the project's own checks: floorplan, scan, threshold voltage share, clock, scan shift and reset simulations |
+| `scripts/` | the project's own checks: floorplan, scan, threshold voltage share, clock, post-route hold cells, scan shift, scan capture and reset simulations |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `runs/` | the runs table and a record of each run that decided something |
 
