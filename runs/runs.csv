@@ -18,3 +18,5 @@ synth,,,,,,5871.0,022e12a
 4_cts,5.5,0.0,-34.6,,,6926.9,b45ffb4
 5_1_global_route,11.3,0.0,-32.0,0,,,b45ffb4
 5_eco,2.5,,10.9,0,0,7072.2,b45ffb4
+4_cts,5.3,0.0,-34.4,,,6971.9,dbfe649
+5_1_global_route,1.6,0.0,-35.9,0,,,dbfe649
