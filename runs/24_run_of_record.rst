@@ -60,4 +60,31 @@ ECO sessions added the same cells again.
 3. Result
 =========
 
-The result of the restarted run is not recorded here yet.
+The restarted run repeated the ECO exactly: the same cells in every
+session, the same DRT-1231 at iteration 2 and the same stall at 276
+markers. The first cleanup round rerouted the 286 nets at the markers,
+and its route ended at the same 276 markers in the same places, so the
+markers do not depend on those nets' wires. The ones read so far lie on
+pins of hold buffers that the hold session at FF added (``hold20385``,
+``hold20603``, ``hold21209`` and ``hold21440``, each a BUFx2 beside a scan
+flop or a scan enable buffer), and a short to VDD on M3 at x = 137.607 um
+lies on ``net21131``, from ``hold21209`` to the SI pin of
+``write_buffer_q[39]``. Run 22 placed 1,311 hold cells in the same session
+and routed clean, so the spare cells, which are new in this run and
+dont_touch, are the first suspect, through the placement of the hold
+cells around them. That was not checked.
+
+With the second and third cleanup rounds the run cannot end before this
+record is written. If they end as the first did, the ECO route step stops
+with the markers, and run 24 produces no final database, no sign-off
+verdict and no own-check result. It is not a run of record, and release
+1.1 is not made.
+
+4. Not checked
+==============
+
+No final database of run 24 exists, so none of sign-off's checks, the own
+checks (clock in four modes, scan shift, scan capture, four-state reset,
+floorplan, scan, VT), the IR runs or the hand-off views ran on a layout
+with spare cells. The spare cells' effect on the ECO's placement was not
+examined beyond the four markers above.
