@@ -46,10 +46,12 @@ shift simulation (plan section 9), a clock check on global route parasitics
 taken off the register tree's trunk and top buffer, reached the far banks
 later than the branch from the port (run 23), so the clock tree is release
 1.0's. Run 24, `make signoff` from an empty build folder with these
-changes, stopped in the ECO route at 276 markers after a DRT-1231 retry;
-the ECO route gained cleanup rounds, and the run went on from the ECO stage
-(`runs/24_run_of_record.rst`). Release 1.1 is not made: it waits on that
-run's sign-off and release, and the SRAM advance at FF stays open in it.
+changes, stopped in the ECO route at 276 markers after a DRT-1231 retry.
+The markers lie on pins of the hold session's buffers and stayed in place
+when the ECO route's new cleanup rounds rerouted their nets, so run 24 has
+no final database and no sign-off verdict (`runs/24_run_of_record.rst`).
+The spare cells and the capture simulation have therefore not yet been
+through sign-off on a routed layout, and release 1.1 is not made.
 
 The RTL is frozen at commit 2d9f940, and the outline at 231.498 x 347.490
 um of core.
@@ -167,14 +169,16 @@ reasoning, and are not yet closed.
   all registers around a macro, which bounds neither the earliest launch
   nor the latest capture register (design review, section 3).
 - The spare cells have not been used by a metal-only change, so no ECO has
-  yet shown that one can be wired in metal alone.
+  yet shown that one can be wired in metal alone. With them in the layout,
+  run 24's ECO route stalled at 276 markers on the hold buffers' pins,
+  which no layout of release 1.0 showed; the cause is not found.
 - The router and sign-off's routing check disagree on the spacing beside a
   wire of a non-default rule: the router left 24 nm where sign-off asks
   72 nm, and its own check finds nothing there (run 21).
 - The ECO's incremental detailed route visits the whole die in its first
   iterations, so each ECO costs about 45 minutes however small it is. After
-  a DRT-1231 retry it stalled at 276 markers in run 24, which the cleanup
-  rounds added then were written to clear.
+  a DRT-1231 retry it stalled at 276 markers in run 24, and the cleanup
+  rounds added then did not clear them.
 - The IR figures rest on a bump map with each rail's bumps on a 50 um
   lattice; the worst offset of each lattice that the chip may give is run
   by `make signoff` (run 13 found it), but positions between the 12.5 um
