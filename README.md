@@ -48,8 +48,9 @@ later than the branch from the port (run 23), so the clock tree is release
 1.0's. Run 24, `make signoff` from an empty build folder with these
 changes, stopped in the ECO route at 276 markers after a DRT-1231 retry.
 The markers lie on pins of the hold session's buffers and stayed in place
-when the ECO route's new cleanup rounds rerouted their nets, so run 24 has
-no final database and no sign-off verdict (`runs/24_run_of_record.rst`).
+when the first of the ECO route's new cleanup rounds rerouted their nets,
+so run 24 had no final database and no sign-off verdict when this was
+written (`runs/24_run_of_record.rst`).
 The spare cells and the capture simulation have therefore not yet been
 through sign-off on a routed layout, and release 1.1 is not made.
 
