@@ -126,6 +126,10 @@ export ECO_TEST_MODES            := capture shift
 export ECO_HOLD_BUFFER           := BUFx2_ASAP7_75t_R
 export ECO_LEG_BUFFERS           := 6
 
+# The ECO route runs in up to five sessions; see the route step in the ECO
+# script for what each further attempt reroutes.
+export ECO_ROUTE_ATTEMPTS        := 1 2 3 4 5
+
 # -----------------------------------------------------------------------------
 # Stamps
 # -----------------------------------------------------------------------------
@@ -141,7 +145,7 @@ ROUTE_SETTINGS  = $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTE_ADJUSTMENTS) $(ROUTE_
                   $(FILL_CELLS) $(DETAIL_ROUTE_ITERATIONS)
 ECO_SETTINGS    = $(ECO_SETUP_MODE) $(ECO_HOLD_MODES) $(ECO_HOLD_CORNERS) $(ECO_SLEW_MARGIN) $(ECO_SETUP_MARGIN) \
                   $(ECO_HOLD_MARGIN) $(ECO_INPUT_BUFFER) $(ECO_OUTPUT_BUFFER) \
-                  $(ECO_RETIME_MODES) $(ECO_TEST_MODES) $(ECO_HOLD_BUFFER) $(ECO_LEG_BUFFERS) \
+                  $(ECO_RETIME_MODES) $(ECO_TEST_MODES) $(ECO_HOLD_BUFFER) $(ECO_LEG_BUFFERS) $(ECO_ROUTE_ATTEMPTS) \
                   $(PLACE_DONT_USE) $(ROUTE_SETTINGS)
 BACKEND_TCL     = flow/corners.tcl flow/reports.tcl
 
@@ -249,7 +253,12 @@ $(BUILD_DIR)/5_eco.odb: $(STAMP)/eco.sha
 	for mode in $(ECO_RETIME_MODES); do \
 	    ECO_STEP=retime ECO_MODE=$$mode $(OPENROAD) -log $(LOG)/5_3_3_eco_retime_$$mode.log flow/eco.tcl || exit 1; \
 	done
-	ECO_STEP=route $(OPENROAD) -log $(LOG)/5_3_4_eco_route.log flow/eco.tcl
+	rm -f $(BUILD_DIR)/5_3_eco_reroute.txt
+	for attempt in $(ECO_ROUTE_ATTEMPTS); do \
+	    ECO_STEP=route ECO_ROUTE_ATTEMPT=$$attempt $(OPENROAD) -log $(LOG)/5_3_4_eco_route_$$attempt.log flow/eco.tcl; \
+	    status=$$?; [ $$status -eq 3 ] || break; \
+	done; \
+	[ $$status -eq 0 ]
 	$(OPENROAD_PY) flow/picture.py 5_3_eco.odb runs/salvia_pcl_layout.png 2>&1 | tee $(LOG)/5_4_picture.log
 
 # -----------------------------------------------------------------------------

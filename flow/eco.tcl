@@ -593,7 +593,78 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+# Each attempt is a session of its own. In run 24 a second detailed_route
+# in the session whose first one had stopped at DRT-1231 stalled at 276
+# markers on hold buffer pins, and rerouting the nets at the markers gave
+# the same 276 in the same places, as if the router kept the failed call's
+# state. A failed attempt therefore lists what the next one reroutes and
+# exits with status 3, and make starts the next attempt afresh from the
+# unrouted database.
+set reroute_file $build/5_3_eco_reroute.txt
+set reroute {}
+if {[file exists $reroute_file]} {
+    set channel [open $reroute_file]
+    set reroute [split [string trim [read $channel]] \n]
+    close $channel
+}
+
+proc retry {entries reason} {
+    set channel [open $::reroute_file a]
+    foreach entry $entries {
+        puts $channel $entry
+    }
+    close $channel
+    puts "eco: $reason, next attempt reroutes [llength $entries] more entries"
+    exit 3
+}
+
+# Earlier attempts' nets
+# With "all" listed, every signal net loses its wire and is routed again
+# from its guides, as the detailed route stage did from the global route.
+set listed {}
+foreach entry $reroute {
+    if {$entry ne "all"} {
+        dict set listed [lindex $entry 1] 1
+    }
+}
+set destroyed 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && ("all" in $reroute || [dict exists $listed [$net getName]])} {
+        incr destroyed [destroy_wire $net]
+    }
+}
+puts "eco: route attempt $::env(ECO_ROUTE_ATTEMPT), [llength $reroute] entries from earlier attempts, $destroyed wires removed"
+
 check_guides
+
+proc pin_nets {output} {
+    set entries {}
+    foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $output] {
+        set iterm [[ord::get_db_block] findITerm $pin]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            puts "eco: DRT-1231 at $pin on net [[$iterm getNet] getName]"
+            lappend entries [list net [[$iterm getNet] getName]]
+        }
+    }
+    return $entries
+}
+
+proc route {} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route \
+                           -output_drc            $::report/5_3_eco_drc.rpt \
+                           -droute_end_iter       $::env(DETAIL_ROUTE_ITERATIONS) \
+                           -drc_report_iter_step  10 \
+                           -verbose               1} message]
+    set output [utl::teeStringEnd]
+    if {$failed} {
+        set entries [pin_nets $output]
+        if {![llength $entries]} {
+            error $message
+        }
+        retry $entries "detailed route stopped at DRT-1231"
+    }
+}
 
 # With most nets still wired the router works incrementally: iterations 0 to
 # 2 route only the nets without wires. Each of them still visits the whole
@@ -602,31 +673,8 @@ check_guides
 #
 # An ECO route can stop at DRT-1231 on a pin of an untouched net whose
 # access no longer holds next to a moved cell. That net loses its wire as
-# well and the route runs again.
-set attempts 0
-while 1 {
-    utl::teeStringBegin
-    set failed [catch {detailed_route \
-                           -output_drc            $report/5_3_eco_drc.rpt \
-                           -droute_end_iter       $::env(DETAIL_ROUTE_ITERATIONS) \
-                           -drc_report_iter_step  10 \
-                           -verbose               1} message]
-    set output [utl::teeStringEnd]
-    if {!$failed} {
-        break
-    }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
-    if {[incr attempts] > 3 || ![llength $pins]} {
-        error $message
-    }
-    foreach {line pin} $pins {
-        set iterm [$block findITerm $pin]
-        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-            puts "eco: DRT-1231 at $pin, rerouting net [[$iterm getNet] getName]"
-            destroy_wire [$iterm getNet]
-        }
-    }
-}
+# well in the next attempt.
+route
 
 proc route_violations {file} {
     if {![file exists $file]} {
@@ -647,11 +695,10 @@ proc route_violations {file} {
 }
 
 # Cleanup rounds
-# After a DRT-1231 retry the router can stall on a few hundred markers
-# (276 in run 24, from iteration 3 to 64). The nets at the markers lose
-# their wires and are routed again from their guides.
+# The nets at the remaining markers lose their wires and are routed again
+# from their guides, in this session, after a route that ended normally.
 lassign [route_violations $report/5_3_eco_drc.rpt] violations nets
-for {set round 1} {$violations > 0 && $round <= 3} {incr round} {
+for {set round 1} {$violations > 0 && $round <= 2} {incr round} {
     set destroyed 0
     foreach name $nets {
         set net [$block findNet $name]
@@ -660,25 +707,16 @@ for {set round 1} {$violations > 0 && $round <= 3} {incr round} {
         }
     }
     puts "eco: cleanup round $round, $violations violations, $destroyed nets rerouted"
-    utl::teeStringBegin
-    set failed [catch {detailed_route \
-                           -output_drc            $report/5_3_eco_drc.rpt \
-                           -droute_end_iter       $::env(DETAIL_ROUTE_ITERATIONS) \
-                           -drc_report_iter_step  10 \
-                           -verbose               1} message]
-    set output [utl::teeStringEnd]
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
-    if {$failed && ![llength $pins]} {
-        error $message
-    }
-    foreach {line pin} $pins {
-        set iterm [$block findITerm $pin]
-        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-            puts "eco: DRT-1231 at $pin, rerouting net [[$iterm getNet] getName]"
-            destroy_wire [$iterm getNet]
-        }
-    }
+    route
     lassign [route_violations $report/5_3_eco_drc.rpt] violations nets
+}
+
+# Full reroute
+# Markers that survive the cleanup rounds send the next attempt back to the
+# guides for every net, once.
+if {$violations > 0 && "all" ni $reroute} {
+    file copy -force $report/5_3_eco_drc.rpt $report/5_3_eco_drc_incremental.rpt
+    retry {all} "$violations routing violations after the cleanup rounds"
 }
 puts "eco: $violations routing violations"
 check_antennas -report_file $report/5_3_eco_antennas.rpt
