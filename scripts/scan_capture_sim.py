@@ -16,11 +16,12 @@ import time
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import cell_models
 
-PERIOD_PS = 10000
-OUTPUT_PINS = {"Y", "QN", "GCLK", "rd_out"}
+PERIOD_PS    = 10000
+OUTPUT_PINS  = {"Y", "QN", "GCLK", "rd_out"}
 MACRO_INPUTS = ("addr_in", "we_in", "wd_in", "ce_in")
-PROGRAM = "scan_capture_sim"
-WORDS = 8
+PROGRAM      = "scan_capture_sim"
+SPARE_PREFIX = "spare_"
+WORDS        = 8
 
 # Table number of each table macro's wrapper (rtl/salvia_pcl_lookup.sv,
 # TABLE_*), for the slot bases.
@@ -591,12 +592,16 @@ def main():
     if len(set(flops)) != len(flops):
         fail("a flop is listed twice in the chain map", 2)
     instances = read_netlist(arguments.netlist)
-    netlist_flops = {name for name, (cell, _) in instances.items() if is_flop(cell)}
+    # Spare flops stand off the chains with their inputs tied, which the scan
+    # check judges; they have no RTL register to compare with.
+    spares = {name for name, (cell, _) in instances.items() if is_flop(cell) and name.startswith(SPARE_PREFIX)}
+    netlist_flops = {name for name, (cell, _) in instances.items() if is_flop(cell)} - spares
     missing = [flop for flop in flops if flop not in netlist_flops]
     if missing:
         fail(f"{len(missing)} chain flops are not in the netlist, first {missing[0]}", 2)
     if netlist_flops - set(flops):
         fail(f"{len(netlist_flops - set(flops))} netlist flops are on no chain", 2)
+    print(f"{PROGRAM}: {len(flops)} chain flops, {len(spares)} {SPARE_PREFIX}* flops left out")
     macros = sorted(name for name, (cell, _) in instances.items() if cell.startswith("fakeram"))
     if len(macros) != 22:
         fail(f"the netlist holds {len(macros)} SRAM macros, 22 expected", 2)
