@@ -255,8 +255,9 @@ $(BUILD_DIR)/5_eco.odb: $(STAMP)/eco.sha
 	done
 	rm -f $(BUILD_DIR)/5_3_eco_reroute.txt
 	for attempt in $(ECO_ROUTE_ATTEMPTS); do \
-	    ECO_STEP=route ECO_ROUTE_ATTEMPT=$$attempt $(OPENROAD) -log $(LOG)/5_3_4_eco_route_$$attempt.log flow/eco.tcl; \
-	    status=$$?; [ $$status -eq 3 ] || break; \
+	    status=0; \
+	    ECO_STEP=route ECO_ROUTE_ATTEMPT=$$attempt $(OPENROAD) -log $(LOG)/5_3_4_eco_route_$$attempt.log flow/eco.tcl || status=$$?; \
+	    [ $$status -eq 3 ] || break; \
 	done; \
 	[ $$status -eq 0 ]
 	$(OPENROAD_PY) flow/picture.py 5_3_eco.odb runs/salvia_pcl_layout.png 2>&1 | tee $(LOG)/5_4_picture.log

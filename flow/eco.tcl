@@ -662,6 +662,21 @@ proc route {} {
         if {![llength $entries]} {
             error $message
         }
+
+        # A pin whose net an earlier attempt already rerouted sends the next
+        # attempt back to the guides for every net, once.
+        set repeated 0
+        foreach entry $entries {
+            if {$entry in $::reroute} {
+                set repeated 1
+            }
+        }
+        if {$repeated && "all" in $::reroute} {
+            error $message
+        }
+        if {$repeated} {
+            lappend entries all
+        }
         retry $entries "detailed route stopped at DRT-1231"
     }
 }
