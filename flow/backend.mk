@@ -130,6 +130,11 @@ export ECO_LEG_BUFFERS           := 6
 # script for what each further attempt reroutes.
 export ECO_ROUTE_ATTEMPTS        := 1 2 3 4 5
 
+# Threshold swaps after the ECO route, judged on its extraction
+export SWAP_MODES                := func mbist
+export SWAP_CHECK_MODES          := func mbist shift capture
+export SWAP_SETUP_MARGIN         := 10
+
 # -----------------------------------------------------------------------------
 # Stamps
 # -----------------------------------------------------------------------------
@@ -166,7 +171,10 @@ $(STAMP)/route.sha: FORCE $(BUILD_DIR)/4_cts.odb flow/routing.tcl $(BACKEND_TCL)
 $(STAMP)/eco.sha: FORCE $(BUILD_DIR)/5_route.odb flow/eco.tcl $(BACKEND_TCL) $(SDC_FILES)
 	$(call stamp,$(ECO_SETTINGS))
 
-$(STAMP)/finish.sha: FORCE $(BUILD_DIR)/5_eco.odb flow/finish.tcl $(BACKEND_TCL) $(SDC_FILES)
+$(STAMP)/vt_swap.sha: FORCE $(BUILD_DIR)/5_eco.odb flow/vt_swap.tcl flow/reports.tcl $(SDC_FILES)
+	$(call stamp,$(SWAP_MODES) $(SWAP_CHECK_MODES) $(SWAP_SETUP_MARGIN) $(PLACE_DONT_USE))
+
+$(STAMP)/finish.sha: FORCE $(BUILD_DIR)/5_4_vt_swap.odb flow/finish.tcl $(BACKEND_TCL) $(SDC_FILES)
 	$(call stamp,)
 
 # -----------------------------------------------------------------------------
@@ -191,11 +199,12 @@ $(BUILD_DIR)/3_3_scan_stitch.odb: $(STAMP)/scan_stitch.sha
 # 4 Clock tree and repair
 # -----------------------------------------------------------------------------
 
-.PHONY: cts route eco finish signoff scan-sim capture-sim capture-sim-failing reset-sim final-checks grt-clock
+.PHONY: cts route eco vt-swap finish signoff scan-sim capture-sim capture-sim-failing reset-sim final-checks grt-clock
 
 cts:    $(BUILD_DIR)/4_cts.odb
 route:  $(BUILD_DIR)/5_route.odb
 eco:    $(BUILD_DIR)/5_eco.odb
+vt-swap: $(BUILD_DIR)/5_4_vt_swap.odb
 finish: $(BUILD_DIR)/6_final.gds $(foreach m,func mbist shift capture,$(BUILD_DIR)/final/salvia_pcl_$(m).sdc)
 
 $(BUILD_DIR)/4_cts.odb: $(STAMP)/cts.sha
@@ -261,6 +270,27 @@ $(BUILD_DIR)/5_eco.odb: $(STAMP)/eco.sha
 	done; \
 	[ $$status -eq 0 ]
 	$(OPENROAD_PY) flow/picture.py 5_3_eco.odb runs/salvia_pcl_layout.png 2>&1 | tee $(LOG)/5_4_picture.log
+
+# -----------------------------------------------------------------------------
+# 5.4 Threshold swaps on the routed database
+# -----------------------------------------------------------------------------
+
+# Setup at SS in func and mbist on the extraction of the rerouted database,
+# then hold at FF in every mode, four sessions side by side.
+$(BUILD_DIR)/5_4_vt_swap.odb: $(STAMP)/vt_swap.sha
+	@mkdir -p $(LOG)
+	cp $(BUILD_DIR)/5_eco.odb $(BUILD_DIR)/5_4_vt_swap_work.odb
+	for mode in $(SWAP_MODES); do \
+	    SWAP_STEP=swap SWAP_MODE=$$mode SWAP_CORNER=slow $(OPENROAD) -log $(LOG)/5_4_vt_swap_$$mode.log flow/vt_swap.tcl || exit 1; \
+	done
+	for mode in $(SWAP_CHECK_MODES); do \
+	    SWAP_STEP=check SWAP_MODE=$$mode SWAP_CORNER=fast openroad -no_init -no_splash -exit -threads 2 \
+	        -log $(LOG)/5_4_vt_swap_check_$$mode.log flow/vt_swap.tcl & \
+	done; \
+	status=0; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	[ $$status -eq 0 ]
+	mv $(BUILD_DIR)/5_4_vt_swap_work.odb $@
 
 # -----------------------------------------------------------------------------
 # 6 Final database and GDS

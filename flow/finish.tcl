@@ -15,7 +15,7 @@ set ::clock_tree_built 1
 
 if {$step eq "final"} {
     source flow/corners.tcl
-    load_stage 5_eco.odb $::env(FLOW_SDC)
+    load_stage 5_4_vt_swap.odb $::env(FLOW_SDC)
     global_connect
 
     # Port nets
