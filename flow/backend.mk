@@ -171,7 +171,7 @@ $(STAMP)/route.sha: FORCE $(BUILD_DIR)/4_cts.odb flow/routing.tcl $(BACKEND_TCL)
 $(STAMP)/eco.sha: FORCE $(BUILD_DIR)/5_route.odb flow/eco.tcl $(BACKEND_TCL) $(SDC_FILES)
 	$(call stamp,$(ECO_SETTINGS))
 
-$(STAMP)/vt_swap.sha: FORCE $(BUILD_DIR)/5_eco.odb flow/vt_swap.tcl flow/reports.tcl $(SDC_FILES)
+$(STAMP)/vt_swap.sha: FORCE $(BUILD_DIR)/5_eco.odb flow/vt_swap.tcl flow/vt_apply.py flow/reports.tcl $(SDC_FILES)
 	$(call stamp,$(SWAP_MODES) $(SWAP_CHECK_MODES) $(SWAP_SETUP_MARGIN) $(PLACE_DONT_USE))
 
 $(STAMP)/finish.sha: FORCE $(BUILD_DIR)/5_4_vt_swap.odb flow/finish.tcl $(BACKEND_TCL) $(SDC_FILES)
@@ -282,6 +282,8 @@ $(BUILD_DIR)/5_4_vt_swap.odb: $(STAMP)/vt_swap.sha
 	cp $(BUILD_DIR)/5_eco.odb $(BUILD_DIR)/5_4_vt_swap_work.odb
 	for mode in $(SWAP_MODES); do \
 	    SWAP_STEP=swap SWAP_MODE=$$mode SWAP_CORNER=slow $(OPENROAD) -log $(LOG)/5_4_vt_swap_$$mode.log flow/vt_swap.tcl || exit 1; \
+	    $(OPENROAD_PY) flow/vt_apply.py $(BUILD_DIR)/5_4_vt_swap_work.odb $(BUILD_DIR)/5_4_vt_swaps_$$mode.txt \
+	        2>&1 | tee -a $(LOG)/5_4_vt_swap_$$mode.log || exit 1; \
 	done
 	for mode in $(SWAP_CHECK_MODES); do \
 	    SWAP_STEP=check SWAP_MODE=$$mode SWAP_CORNER=fast openroad -no_init -no_splash -exit -threads 2 \

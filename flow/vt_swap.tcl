@@ -88,7 +88,7 @@ if {$step eq "swap"} {
         repair_timing -setup -setup_margin $::env(SWAP_SETUP_MARGIN) -sequence vt_swap -skip_buffer_removal
     }
 
-    set swapped 0
+    set swaps {}
     dict for {name master} [masters] {
         if {![dict exists $before $name]} {
             error "vt_swap: $name was added"
@@ -98,13 +98,19 @@ if {$step eq "swap"} {
             if {[footprint $old] ne [footprint $master]} {
                 error "vt_swap: $name went from $old to $master, another footprint"
             }
-            incr swapped
+            lappend swaps "$name $master"
             puts "vt_swap: $name $old -> $master"
         }
     }
     puts [format "vt_swap: %s at %s after %d swaps, setup WNS %.1f ps, hold WNS %.1f ps" \
-              $mode $corner $swapped [worst max] [worst min]]
-    write_db $database
+              $mode $corner [llength $swaps] [worst max] [worst min]]
+
+    # The resizer's swap also removed the wires of the cell's nets (two
+    # opens in run 25's sign-off), so this session writes only the list, and
+    # vt_apply.py swaps the masters in a database that no tool watches.
+    set channel [open $build/5_4_vt_swaps_$mode.txt w]
+    puts -nonewline $channel [join $swaps \n]
+    close $channel
     exit
 }
 
