@@ -389,6 +389,10 @@ of the test clock mux, the inputs and outputs of the block (held at 0 and not
 compared), the macro arrays and their read paths, which MBIST covers, and
 all timing, as the models have no delays.
 
+Run 25's final netlist, the first with the spare cells, gave the same
+counts in 14.7 minutes. The simulation leaves the 49 spare flops out, since
+they are on no chain and have no RTL register.
+
 7. Constraint exceptions
 ========================
 
@@ -586,5 +590,6 @@ metal-only change, 392 cells in all, which the specification's section 5.5
 lists. Their instance names begin with ``spare_``. Their inputs are tied low
 and their outputs are open, so the netlist and Liberty views time nothing
 through them, and the spare registers are on no clock and no scan chain.
-Run 22's views predate them, and no final database with spares has been
-built yet.
+Run 22's views predate them. Run 25 built a final database with them, and
+its views are described in the README's status once that run's sign-off
+has ended.

@@ -614,8 +614,11 @@ nothing stops the run. Directed loads flip each input register of each
 macro from bases in which its collar's fail flag sees any change of the
 bypass word (collars on the BIST side with address and controls at 0, or on
 the function with the write buffer set so that the bypass word is zero),
-with the table macros' slot selected. On run 22's final netlist it passed
-in 8.3 minutes with 10 scan loads and 7,556 direct loads. All 4,384 input
+with the table macros' slot selected. The 49 spare flops stand off the
+chains and have no RTL register, so the simulation leaves them out, and
+the scan check judges that they are tied off. On run 22's final netlist it
+passed in 8.3 minutes with 10 scan loads and 7,556 direct loads, and on run
+25's, with the spares, in 14.7 minutes with the same counts. All 4,384 input
 register bits of the banks and 488 of the 491 of the table macros reached a
 capture register through the bypass, and 543 of the 560 registers after the
 banks' read data and all 298 after the table macros' changed with the
@@ -678,3 +681,8 @@ signoff`` from an empty build folder at that commit and passed sign-off, and
 of this specification is still open in release 1.0, the SRAM clock advance
 at FF of section 7.3, which the branch meets at SS but not at FF (5.8 ps
 against 30 ps in run 22), so the block is not signed off as a whole.
+
+Release 1.1 adds the spare cells of section 5.5 and the scan capture
+simulation of section 9, and its run of record is run 25 at commit 09d9296,
+which passed sign-off. The advance at FF is still open there, at 6.2 ps at
+bank 1 in ``func``.

@@ -20,3 +20,6 @@ synth,,,,,,5871.0,022e12a
 5_eco,2.5,,10.9,0,0,7072.2,b45ffb4
 4_cts,5.3,0.0,-34.4,,,6971.9,dbfe649
 5_1_global_route,1.6,0.0,-35.9,0,,,dbfe649
+4_cts,5.3,0.0,-34.4,,,6971.9,745d6b8
+5_1_global_route,1.6,0.0,-35.9,0,,,745d6b8
+5_eco,16.8,,8.8,0,0,7111.9,09d9296

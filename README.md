@@ -10,7 +10,7 @@ memory BIST, 16 scan chains, and tables loaded and tested over APB.
 
 ![Layout of salvia_pcl](runs/salvia_pcl_layout.png)
 
-The picture shows the placement of run 22 (commit b45ffb4) after its ECO and
+The picture shows the placement of run 25 (commit 510b7fc) after its ECO and
 before fill, drawn by the flow's picture script at 3 pixels per um. Macros are
 slate blue with their pin edge in orange, and standard cells are shaded by
 density in 2 um bins, from pale where rows are sparse to dark red where they
@@ -24,35 +24,35 @@ clocks and resets on the south.
 
 ## 1. Status
 
-Release 1.0 is commit b45ffb4, and its run of record is run 22: `make
-signoff` from an empty build folder at that commit ended SIGNOFF PASS with
-28 checks passed, and `make release` (`signoff run --release`) on the same
-final database then ended SIGNOFF PASS with 29 checks passed, its figures
-equal to `runs/signoff.csv`. The figures of the table below are run 22's.
+Run 25 (commit 09d9296, `runs/25_run_of_record.rst`) ended SIGNOFF PASS
+with 28 checks passed, on a layout that carries the spare cells. It is the
+run of record for release 1.1, which is being made from it. Release 1.0 is
+commit b45ffb4 with run 22 as its run of record, and it stays buildable
+from that commit. The figures of the table below are run 25's.
+
+Run 25 started as `make signoff` from an empty build folder at commit
+745d6b8 and was restarted in the same folder from the ECO stage at 510b7fc
+and from the new threshold swap stage at d58bf02 and 09d9296. The stages
+before the ECO were made once, and their inputs are equal in content at
+09d9296, so the stamps left them alone. It is therefore not a run from an
+empty folder at the final commit, and none has been made at 09d9296.
 
 One item is still open, and the block is therefore not signed off as a
 whole. The project's own clock check fails on the SRAM clock advance at FF,
-5.8 ps at bank 1 in `func` against the plan's 30 ps (4.5 to 18.9 ps over the
-four modes), and the item stands in `signoff/pending` (section 4). The
-sign-off command does not measure this advance, so its release passed with
-the item open. Every other own check passes.
+6.2 ps at bank 1 in `func` against the plan's 30 ps (14.3 ps in `mbist`),
+and the item stands in `signoff/pending` (section 4). The sign-off command
+does not measure this advance. Every other own check passes.
 
 Since release 1.0 the flow has gained spare cells (49 groups of eight over
 every logic region, plan section 5.5), a scan capture simulation of the
 final netlist against the RTL in test mode, run by `make signoff` beside the
 shift simulation (plan section 9), a clock check on global route parasitics
-(`make grt-clock`) and a count of the post-route hold cells
-(`scripts/hold_cells.py`). A fifth attempt at the SRAM advance, the branch
-taken off the register tree's trunk and top buffer, reached the far banks
-later than the branch from the port (run 23), so the clock tree is release
-1.0's. Run 24, `make signoff` from an empty build folder with these
-changes, stopped in the ECO route at 276 markers after a DRT-1231 retry.
-The markers lie on pins of the hold session's buffers and stayed in place
-when the first of the ECO route's new cleanup rounds rerouted their nets,
-so run 24 had no final database and no sign-off verdict when this was
-written (`runs/24_run_of_record.rst`).
-The spare cells and the capture simulation have therefore not yet been
-through sign-off on a routed layout, and release 1.1 is not made.
+(`make grt-clock`), a count of the post-route hold cells
+(`scripts/hold_cells.py`), an ECO route that runs each attempt in a session
+of its own, and a threshold swap stage on the routed database (`make
+vt-swap`). A fifth attempt at the SRAM advance, the branch taken off the
+register tree's trunk and top buffer, reached the far banks later than the
+branch from the port (run 23), so the clock tree is release 1.0's.
 
 The RTL is frozen at commit 2d9f940, and the outline at 231.498 x 347.490
 um of core.
@@ -62,38 +62,37 @@ figure, the run that produced it and the commit of that run.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Lookups per microsecond | 1000 | 1000 | run 22, bench `+test=workload` | b45ffb4 |
-| Latency, input valid to result | at most 11 cycles | 10 | run 22, bench `+test=workload` | b45ffb4 |
-| MBIST run time | at most 25,000 cycles | 20,488 (20,720 from COMMAND to idle) | run 22, bench `+test=mbist` | b45ffb4 |
-| MBIST on all 22 macros | every pass flag | pass, one stuck bit per macro type fails exactly its macro | run 22, bench and gate-level `+test=mbist` | b45ffb4 |
-| Line and branch coverage | 90% | 99.8% and 99.7% | run 22 | b45ffb4 |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | run 22 | b45ffb4 |
-| Utilization | 56% at freeze | 55.9% at freeze, 57.9% routed | floorplan, run 22 | b1759a3, b45ffb4 |
-| Scan chains | 16, at most 700, within 2% | 16 of 250 or 251, 0.4% apart | run 22 | b45ffb4 |
-| Setup WNS at SS, func and mbist | 0 ps | +2.5 ps | run 22 | b45ffb4 |
-| Hold WNS, every mode at SS, TT and FF | 0 ps | +10.9 ps (func, FF) | run 22 | b45ffb4 |
-| Slew, capacitance, port buffers | Liberty's and the SDC's | pass | run 22 | b45ffb4 |
-| Clock-pin slew at TT | 60 ps | 30.7 ps | run 22 | b45ffb4 |
-| Router faults, DRC and LVS | none | 0, 0, pass | run 22 | b45ffb4 |
-| Gate-level simulation, equivalence, crossings | every run and point | pass | run 22 | b45ffb4 |
-| Static IR drop, func and mbist, TT, bumps centred | 3% per rail | VDD 1.50% and 1.47%, VSS 1.01% and 0.94% (estimate) | run 22 | b45ffb4 |
-| Static IR drop, func and mbist, TT, worst bump offset | 3% per rail | VDD 2.14% and 2.13%, VSS 1.43% and 1.38% (estimate) | run 22 | b45ffb4 |
-| Static IR drop, func, SS | recorded | VDD 1.74%, VSS 1.16%; 2.61% and 1.66% at the worst offset (estimate) | run 22 | b45ffb4 |
-| Power, workload | 120 to 150 mW expected | 121.8 mW (estimate) | run 22 | b45ffb4 |
-| Scan shift through every chain, final netlist | 16 chains | pass, 4,001 flops | run 22 | b45ffb4 |
-| Four-state reset simulation | no unknown control output | pass, 2,000 samples | run 22 | b45ffb4 |
-| SLVT share | at most 25% of cells | 0.1% | run 22 | b45ffb4 |
-| Clock skew and insertion at SS | plan's 60 and 350 ps | 55.5 ps, 333.8 ps | run 22 | b45ffb4 |
-| SRAM clock advance, SS and FF | plan's 30 to 175 ps | SS 54.2 to 145.5 ps; FF 5.8 ps at bank 1 (open) | run 22 | b45ffb4 |
+| Lookups per microsecond | 1000 | 1000 | run 25, bench `+test=workload` | 09d9296 |
+| Latency, input valid to result | at most 11 cycles | 10 | run 25, bench `+test=workload` | 09d9296 |
+| MBIST run time | at most 25,000 cycles | 20,488 (20,720 from COMMAND to idle) | run 25, bench `+test=mbist` | 09d9296 |
+| MBIST on all 22 macros | every pass flag | pass, one stuck bit per macro type fails exactly its macro | run 25, bench and gate-level `+test=mbist` | 09d9296 |
+| Line and branch coverage | 90% | 99.8% and 99.7% | run 25 | 09d9296 |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | run 25 | 09d9296 |
+| Utilization | 56% at freeze | 55.9% at freeze, 57.9% routed | floorplan, run 25 | b1759a3, 09d9296 |
+| Scan chains | 16, at most 700, within 2% | 16 of 250 or 251, 0.4% apart | run 25 | 09d9296 |
+| Setup WNS at SS, func and mbist | 0 ps | +16.8 ps | run 25 | 09d9296 |
+| Hold WNS, every mode at SS, TT and FF | 0 ps | +8.8 ps (FF) | run 25 | 09d9296 |
+| Slew, capacitance, port buffers | Liberty's and the SDC's | pass | run 25 | 09d9296 |
+| Clock-pin slew at TT | 60 ps | 28.9 ps | run 25 | 09d9296 |
+| Router faults, DRC and LVS | none | 0, 0, pass | run 25 | 09d9296 |
+| Gate-level simulation, equivalence, crossings | every run and point | pass | run 25 | 09d9296 |
+| Static IR drop, func and mbist, TT, bumps centred | 3% per rail | VDD 1.50% and 1.48%, VSS 1.02% and 0.94% (estimate) | run 25 | 09d9296 |
+| Static IR drop, func and mbist, TT, worst bump offset | 3% per rail | VDD 2.14% and 2.13%, VSS 1.44% and 1.39% (estimate) | run 25 | 09d9296 |
+| Static IR drop, func, SS | recorded | VDD 1.74%, VSS 1.16%; 2.61% and 1.66% at the worst offset (estimate) | run 25 | 09d9296 |
+| Power, workload | 120 to 150 mW expected | 121.8 mW (estimate) | run 25 | 09d9296 |
+| Scan shift through every chain, final netlist | 16 chains | pass, 4,001 flops | run 25 | 09d9296 |
+| Scan capture through every macro bypass, final netlist | 22 macros | pass, 4,384 of 4,384 bank and 488 of 491 table input bits seen | run 25 | 09d9296 |
+| Four-state reset simulation | no unknown control output | pass, 2,000 samples | run 25 | 09d9296 |
+| SLVT share | at most 25% of cells | 0.1% | run 25 | 09d9296 |
+| Spare cells | every logic region | 49 groups, 392 cells, 45.0 um2, nearest 7.4 to 34.4 um | run 25 | 745d6b8 |
+| Clock skew and insertion at SS | plan's 60 and 350 ps | 54.2 ps, 331.9 ps | run 25 | 09d9296 |
+| SRAM clock advance, SS and FF | plan's 30 to 175 ps | SS 54.7 to 143.5 ps; FF 6.2 ps at bank 1 (open) | run 25 | 09d9296 |
 
-Every figure of the table equals that of run 18 (commit b625223), which
-run 22 reproduced. The records of runs 12 to 24 in `runs/` give the bench
-changes, the IR at the worst bump offset, the hand-off views, the mutant
-proof, the clock tree trials, the wide rule and the spine taps for the SRAM
-branch, and the runs of record. The scan capture simulation passed on run
-22's final netlist in 8.3 minutes, with all 4,384 bank input bits and 488 of
-the 491 table macro input bits reaching a capture register through the
-bypass (plan section 9).
+The records of runs 12 to 25 in `runs/` give the bench changes, the IR at
+the worst bump offset, the hand-off views, the mutant proof, the clock tree
+trials, the wide rule and the spine taps for the SRAM branch, and the runs
+of record. Run 25's ECO added the same cells as run 24's, 1,405 hold cells
+in all, of which 40 stand on a macro input pin.
 
 ## 2. Building
 
@@ -161,7 +160,8 @@ reasoning, and are not yet closed.
   the ten loads shifted through the chains.
 - The SRAM clock branch reaches the far banks, about 300 um from the `clk`
   port and from the write buffer, only 5.8 ps ahead of their registers at
-  FF in runs 18 and 22. Five attempts missed the plan's 30 ps: LVT chains
+  FF in runs 18 and 22 and 6.1 ps in run 25 (func; 5.4 to 14.3 ps over the
+  four modes). Five attempts missed the plan's 30 ps: LVT chains
   and chains from the register trunk (run 16), SLVT chains with padding
   (runs 16 to 18), the wide routing rule (runs 19 to 21, 28.8 ps routed but
   failing sign-off's routing spacing, off by default) and the branch taken
@@ -170,16 +170,21 @@ reasoning, and are not yet closed.
   all registers around a macro, which bounds neither the earliest launch
   nor the latest capture register (design review, section 3).
 - The spare cells have not been used by a metal-only change, so no ECO has
-  yet shown that one can be wired in metal alone. With them in the layout,
-  run 24's ECO route stalled at 276 markers on the hold buffers' pins,
-  which no layout of release 1.0 showed; the cause is not found.
+  yet shown that one can be wired in metal alone.
 - The router and sign-off's routing check disagree on the spacing beside a
   wire of a non-default rule: the router left 24 nm where sign-off asks
   72 nm, and its own check finds nothing there (run 21).
 - The ECO's incremental detailed route visits the whole die in its first
-  iterations, so each ECO costs about 45 minutes however small it is. After
-  a DRT-1231 retry it stalled at 276 markers in run 24, and the cleanup
-  rounds added then did not clear them.
+  iterations, so each attempt costs about 30 minutes however small the
+  change is. Its first attempt stops at DRT-1231 in iteration 2 on this
+  layout, and only the second, in a new session, routes clean (run 25). A
+  second `detailed_route` in the same session stalled at 276 markers (run
+  24), and the cause inside the router was not examined.
+- The ECO's repair sessions judge setup on the parasitics of the database
+  before their edits. After the reroute, func setup at SS read 27.7 ps
+  below the retiming session's figure (run 25), and the swap stage makes up
+  the difference with threshold swaps alone, which cannot help a path
+  whose cells are all LVT already.
 - The IR figures rest on a bump map with each rail's bumps on a 50 um
   lattice; the worst offset of each lattice that the chip may give is run
   by `make signoff` (run 13 found it), but positions between the 12.5 um
