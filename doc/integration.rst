@@ -15,8 +15,9 @@ floorplan and clocking in the Salvia-PCL specification.
 
 This datasheet gives what chip integration needs to place, connect, time,
 feed and test the block. The clock, power and hand-off view figures come
-from run 22, the run of record, a ``make signoff`` from an empty build
-folder at commit b45ffb4 that passed sign-off and rebuilt run 18's layout.
+from run 25, the run of record of release 1.1 at commit 09d9296, which
+passed sign-off on a layout with spare cells. Its stages before the
+post-route repair were made at commit 745d6b8 from an empty build folder.
 The pin and scan chain figures come from run 11 (commit 9edb149), and the
 method of reading the views from run 14.
 
@@ -148,7 +149,7 @@ so every chain shifts and captures on ``clk``.
 The block is timed with 30 ps of setup and 10 ps of hold uncertainty on
 both clocks in every mode, and with 5% on-chip variation on cells and wires
 and 10% on the SRAM macros. The mean insertion delay of ``clk`` at the slow
-corner was 333.8 ps in run 22, with 55.5 ps from the earliest to the latest
+corner was 331.9 ps in run 25, with 54.2 ps from the earliest to the latest
 register, as measured by the project's clock script.
 
 3.2 Resets
@@ -245,15 +246,15 @@ worst offsets along with the centred array. A sparser bump map must repeat
 the analysis, because the bank array draws about twice the block's mean
 power density.
 
-The static drop of run 22 is given in the next table for each rail against
+The static drop of run 25 is given in the next table for each rail against
 the specification's 3%, with the workload's power in each mode. The SS rows
 are recorded only.
 
 ============ ====== ============ ============= ============= ============= =============
 Mode         Corner Power        VDD, centred  VSS, centred  VDD, offset   VSS, offset
 ============ ====== ============ ============= ============= ============= =============
-``func``     TT     121.8 mW     1.50%         1.01%         2.14%         1.43%
-``mbist``    TT     119.3 mW     1.47%         0.94%         2.13%         1.38%
+``func``     TT     121.8 mW     1.50%         1.02%         2.14%         1.44%
+``mbist``    TT     119.3 mW     1.48%         0.94%         2.13%         1.39%
 ``func``     SS     117.8 mW     1.74%         1.16%         2.61%         1.66%
 ============ ====== ============ ============= ============= ============= =============
 
@@ -537,7 +538,7 @@ that the shift and capture paths get hold repair with the functional ones.
 ``build/flow/handoff/``, and builds every stage first where needed. Each
 Liberty view is written in an OpenROAD session of its own, from the
 ``func`` constraints with propagated clocks and without the ports' driving
-cell. The views, made by run 22 from its final database, are listed in the
+cell. The views, made by run 25 from its final database, are listed in the
 next table.
 
 =============== ==================================== ==============================================
@@ -571,7 +572,7 @@ it, which is how a view written with several corners loaded shows.
 
 The Liberty views carry no on-chip variation, since the model writer sets
 the block's derates aside, and each output has one clock-to-output arc,
-taken from the late path, which also serves hold. In run 22 they read 15
+taken from the late path, which also serves hold. In run 25 they read 14
 to 51 ps better at the ports than the flat netlist with its SPEF and SDC. A
 chip that times the block by its views adds its own derate to the block's
 arcs. It also times them with propagated clocks, because with ideal clocks
@@ -580,8 +581,8 @@ corners loaded it takes those paths from the first view read. The views
 have no arcs for the test ports, which the ``func`` constraints hold, and
 the scan chain order of section 6.2 is not among them.
 
-Run 22 ran ``make handoff`` and ``make handoff-check`` from a clean
-checkout, and the check passed with no failure. Its layout passed DRC and
+Run 25 ran ``make handoff`` and ``make handoff-check`` as part of ``make
+signoff``, and the check passed with no failure. Its layout passed DRC and
 LVS at sign-off, and the check compares only the GDS's top cell and size
 with the abstract.
 
@@ -590,6 +591,4 @@ metal-only change, 392 cells in all, which the specification's section 5.5
 lists. Their instance names begin with ``spare_``. Their inputs are tied low
 and their outputs are open, so the netlist and Liberty views time nothing
 through them, and the spare registers are on no clock and no scan chain.
-Run 22's views predate them. Run 25 built a final database with them, and
-its views are described in the README's status once that run's sign-off
-has ended.
+Run 22's views predate them, and run 25's views are the first with them.
