@@ -196,7 +196,7 @@ Threshold voltage                   pass, SLVT 0.1%
 Scan                                pass, 49 spare flops tied off, chains 250 and 251
 Clock, skew and insertion at SS     pass, 54.2 ps and 331.9 ps
 Clock, SRAM advance at SS           pass, 54.7 to 143.5 ps (func)
-Clock, SRAM advance at FF           fail, 6.2 ps at bank 1 (func), 14.3 ps (mbist)
+Clock, SRAM advance at FF           fail, 6.2 ps at bank 1 (func), 5.4 to 14.3 ps over the modes
 Hand-off views                      ``make handoff-check`` passed
 =================================== ==========================================
 

@@ -39,7 +39,8 @@ empty folder at the final commit, and none has been made at 09d9296.
 
 One item is still open, and the block is therefore not signed off as a
 whole. The project's own clock check fails on the SRAM clock advance at FF,
-6.2 ps at bank 1 in `func` against the plan's 30 ps (14.3 ps in `mbist`),
+6.2 ps at bank 1 in `func` against the plan's 30 ps (5.4 to 14.3 ps over
+the four modes),
 and the item stands in `signoff/pending` (section 4). The sign-off command
 does not measure this advance. Every other own check passes.
 
@@ -160,7 +161,7 @@ reasoning, and are not yet closed.
   the ten loads shifted through the chains.
 - The SRAM clock branch reaches the far banks, about 300 um from the `clk`
   port and from the write buffer, only 5.8 ps ahead of their registers at
-  FF in runs 18 and 22 and 6.1 ps in run 25 (func; 5.4 to 14.3 ps over the
+  FF in runs 18 and 22 and 6.2 ps in run 25 (func; 5.4 to 14.3 ps over the
   four modes). Five attempts missed the plan's 30 ps: LVT chains
   and chains from the register trunk (run 16), SLVT chains with padding
   (runs 16 to 18), the wide routing rule (runs 19 to 21, 28.8 ps routed but
@@ -185,6 +186,9 @@ reasoning, and are not yet closed.
   below the retiming session's figure (run 25), and the swap stage makes up
   the difference with threshold swaps alone, which cannot help a path
   whose cells are all LVT already.
+- `scripts/ir_drop_map.py` takes every node's drop against 0.70 V, so at
+  SS, whose supply is 0.63 V, its worst figure reads 70 mV high. The SS
+  drops in the table were taken against 0.63 V by hand.
 - The IR figures rest on a bump map with each rail's bumps on a 50 um
   lattice; the worst offset of each lattice that the chip may give is run
   by `make signoff` (run 13 found it), but positions between the 12.5 um
