@@ -204,7 +204,19 @@ The views read 14.6 to 36.6 ps better in setup and 14.1 to 50.9 ps better
 in hold at the ports than the flat netlist with its SPEF and SDC, against
 15 to 51 ps in run 22.
 
-5. Not checked
+5. Release
+==========
+
+``make release`` then ran ``signoff run --release`` on the same final
+database, and its record check compared the figures with
+``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS salvia_pcl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+6. Not checked
 ==============
 
 The stages up to the ECO were made at 745d6b8 and not again at the final

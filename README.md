@@ -24,9 +24,11 @@ clocks and resets on the south.
 
 ## 1. Status
 
-Run 25 (commit 09d9296, `runs/25_run_of_record.rst`) ended SIGNOFF PASS
-with 28 checks passed, on a layout that carries the spare cells. It is the
-run of record for release 1.1, which is being made from it. Release 1.0 is
+Release 1.1 is commit 09d9296 (section 5). Its run of record, run 25
+(`runs/25_run_of_record.rst`), ended SIGNOFF PASS with 28 checks passed on
+a layout that carries the spare cells, and `make release` (`signoff run
+--release`) on the same final database then ended SIGNOFF PASS with 29
+checks passed, its figures equal to `runs/signoff.csv`. Release 1.0 is
 commit b45ffb4 with run 22 as its run of record, and it stays buildable
 from that commit. The figures of the table below are run 25's.
 
@@ -199,19 +201,29 @@ reasoning, and are not yet closed.
 
 ## 5. Release
 
-Release 1.0 is described in the next table.
+Release 1.1 is the current release, and release 1.0 stays buildable from
+its commit. Both are described in the next table.
 
-| Item | Value |
-|---|---|
-| Release | 1.0 |
-| Commit | b45ffb4 |
-| Run of record | run 22, `make signoff` from an empty build folder, SIGNOFF PASS, 28 checks |
-| Release bars | `make release` on run 22's final database, SIGNOFF PASS, 29 checks, figures equal to `runs/signoff.csv` |
-| Open | SRAM clock advance at FF, 5.8 ps against 30 ps (own clock check, `signoff/pending`) |
-| Views | `make handoff` from a clean checkout, read by `make handoff-check` with no failure (run 22) |
+| Item | Release 1.1 | Release 1.0 |
+|---|---|---|
+| Commit | 09d9296 | b45ffb4 |
+| Run of record | run 25, `make signoff`, SIGNOFF PASS, 28 checks; the stages before the ECO made from an empty build folder at 745d6b8 and equal in content at 09d9296 | run 22, `make signoff` from an empty build folder, SIGNOFF PASS, 28 checks |
+| Release bars | `make release` on run 25's final database, SIGNOFF PASS, 29 checks, record 24 of 24 figures equal to `runs/signoff.csv` | `make release` on run 22's final database, SIGNOFF PASS, 29 checks, figures equal to `runs/signoff.csv` |
+| Open | SRAM clock advance at FF, 6.2 ps against 30 ps (own clock check, `signoff/pending`) | SRAM clock advance at FF, 5.8 ps against 30 ps |
+| Views | rebuilt by `make signoff` from the final database, read by `make handoff-check` with no failure (run 25) | `make handoff` from a clean checkout, read by `make handoff-check` with no failure (run 22) |
+
+Release 1.1 differs from release 1.0 in the following ways. The layout
+carries 49 groups of spare cells for a metal-only change. The scan capture
+simulation of the final netlist runs in `make signoff` and passed through
+all 22 macro bypasses, with 3 of the 491 table input bits unseen. The ECO
+route runs each attempt in a session of its own, and a threshold swap
+stage after it judges setup on the rerouted database's extraction, which
+took func setup at SS from -2.6 to +16.8 ps with one swap. The clock tree
+and the RTL are those of release 1.0.
 
 The block is not signed off as a whole while the open item stands. In
-release 1.0 some macros' clocks lead their registers by less than the
+both releases some macros' clocks lead their registers by less than the
 plan's 30 ps at FF, so the hold of their input pins rests on the ECO's hold
 cells instead of the clock lead. Sign-off timed that hold at FF in every
-mode, and the least slack was +10.9 ps, at bank 1's `ce_in` in `func`.
+mode, and the least slack was +8.8 ps in release 1.1 (+10.9 ps in release
+1.0).
