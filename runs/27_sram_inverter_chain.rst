@@ -6,12 +6,13 @@ Run 27: inverter repeaters on the SRAM branch
 ========
 
 The SRAM clock advance at FF is open at 6.2 ps at bank 1 on run 25's final
-database, against the plan's lower bound of 30 ps. Traced on that database's
-extracted parasitics, the branch from the ``clk`` port to bank 1 spends two
+database, against the plan's lower bound of 30 ps. Traced in OpenSTA on the hand-off
+netlist and parasitics, the branch from the ``clk`` port to bank 1 spends two
 BUFx24 stages beside the port (the root, which drives all 17 chains, and the
 chain's first repeater) before any distance is covered, and each later 94 um
 segment takes 52 to 68 ps at SS and 41 to 55 ps at FF. The next table gives
-the stages, with the 5% OCV derate that the hold path applies.
+the stages from the hold report on the macro's write data, which applies the
+late derate of 1.05 to this clock path.
 
 =================================== ============= ============= ==========
 Stage, branch to bank 1             SS (ps)       FF (ps)       FF / SS
