@@ -520,6 +520,18 @@ register tree as much as the branch and gave 4.9 ps, and M5 to M7 gave
 routed result in run 22. The branch from the port therefore stays, and the
 lower bound at the far banks at FF stays open.
 
+A BUFx24 repeater carries about 23 ps of its own delay at SS, and each chain
+spends two of them beside the port. Run 27 tried SLVT INVx8 repeaters every
+50 um instead, whose own delay is about 10 ps. On run 25's placement and
+global route the far macros with a driver of their own came 14 to 24 ps
+earlier at FF, the pairs at banks 4 to 7 only 8 to 10 ps, and the least
+advance at FF rose from 28.9 to 36.5 ps on the estimate. Measured on run 25,
+that estimate reads the register tree 21 ps late at FF and the branch 14 ps
+early, so the trial would route to about 23 ps at banks 4 to 7. It was not
+built. The chains, a driver of its own for each far macro, and a register
+tree in SLVT padded back to its SS insertion together are estimated to
+reach the bound with little margin, and such a tree must be judged routed.
+
 The window is the plan's own proxy. Sign-off times hold at every macro
 input and capture register at both corners with the uncertainty and OCV,
 and run 22 met it with the post-route repair's hold cells. Measured
