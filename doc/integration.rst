@@ -15,9 +15,10 @@ floorplan and clocking in the Salvia-PCL specification.
 
 This datasheet gives what chip integration needs to place, connect, time,
 feed and test the block. The clock, power and hand-off view figures come
-from run 25, the run of record of release 1.1 at commit 09d9296, which
-passed sign-off on a layout with spare cells. Its stages before the
-post-route repair were made at commit 745d6b8 from an empty build folder.
+from run 25, which passed sign-off on a layout with spare cells at commit
+09d9296. Run 26, the run of record of release 1.1, repeated them exactly
+from an empty build folder at commit fb6baff, whose flow and design files
+equal those of 09d9296.
 The pin and scan chain figures come from run 11 (commit 9edb149), and the
 method of reading the views from run 14.
 

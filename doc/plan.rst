@@ -694,8 +694,9 @@ of this specification is still open in release 1.0, the SRAM clock advance
 at FF of section 7.3, which the branch meets at SS but not at FF (5.8 ps
 against 30 ps in run 22), so the block is not signed off as a whole.
 
-Release 1.1 is commit 09d9296. It adds the spare cells of section 5.5 and
-the scan capture simulation of section 9. Its run of record, run 25,
-passed sign-off, and ``signoff run --release`` then passed on the same
-final database. The advance at FF is still open there, at 6.2 ps at bank 1
+Release 1.1 is commit fb6baff. It adds the spare cells of section 5.5 and
+the scan capture simulation of section 9. Its run of record, run 26, made
+it from an empty build folder and passed sign-off, and ``signoff run
+--release`` then passed on the same final database. Run 26 repeated run
+25, made at 09d9296 with the same flow and design files, in every figure. The advance at FF is still open there, at 6.2 ps at bank 1
 in ``func``.

@@ -25,3 +25,6 @@ synth,,,,,,5871.0,022e12a
 5_eco,16.8,,8.8,0,0,7111.9,09d9296
 4_cts,5.3,0.0,-34.4,,,6963.4,ba6c339
 5_1_global_route,8.0,0.0,-46.0,0,,,ba6c339
+4_cts,5.3,0.0,-34.4,,,6971.9,fb6baff
+5_1_global_route,1.6,0.0,-35.9,0,,,fb6baff
+5_eco,16.8,,8.8,0,0,7111.9,fb6baff

@@ -10,41 +10,39 @@ memory BIST, 16 scan chains, and tables loaded and tested over APB.
 
 ![Layout of salvia_pcl](runs/salvia_pcl_layout.png)
 
-The picture shows the placement of run 25 (commit 510b7fc) after its ECO and
-before fill, drawn by the flow's picture script at 3 pixels per um. Macros are
-slate blue with their pin edge in orange, and standard cells are shaded by
-density in 2 um bins, from pale where rows are sparse to dark red where they
-are full. The four 2048x39 tables stand in the south-west, twelve rule banks
-in the north and four in the south-east, each pair of banks facing a 26 um
-channel (green outline) that holds its compare logic, with a keep-out (blue
-hatching) at its mouth. The band across the middle carries the key copies and
-the priority reduction. The signal pins are the black bars on the die edge,
-with keys on the west, results on the east beside the band, and APB, test,
-clocks and resets on the south.
+The picture shows the placement of run 26 (commit fb6baff), equal to run 25's,
+after its ECO and before fill, drawn by the flow's picture script at 3 pixels
+per um. Macros are slate blue with their pin edge in orange, and standard
+cells are shaded by density in 2 um bins, from pale where rows are sparse to
+dark red where they are full. The four 2048x39 tables stand in the south-west,
+twelve rule banks in the north and four in the south-east, each pair of banks
+facing a 26 um channel (green outline) that holds its compare logic, with a
+keep-out (blue hatching) at its mouth. The band across the middle carries the
+key copies and the priority reduction. The signal pins are the black bars on
+the die edge, with keys on the west, results on the east beside the band, and
+APB, test, clocks and resets on the south.
 
 ## 1. Status
 
-Release 1.1 is commit 09d9296 (section 5). Its run of record, run 25
-(`runs/25_run_of_record.rst`), ended SIGNOFF PASS with 28 checks passed on
-a layout that carries the spare cells, and `make release` (`signoff run
---release`) on the same final database then ended SIGNOFF PASS with 29
-checks passed, its figures equal to `runs/signoff.csv`. Release 1.0 is
-commit b45ffb4 with run 22 as its run of record, and it stays buildable
-from that commit. The figures of the table below are run 25's.
-
-Run 25 started as `make signoff` from an empty build folder at commit
-745d6b8 and was restarted in the same folder from the ECO stage at 510b7fc
-and from the new threshold swap stage at d58bf02 and 09d9296. The stages
-before the ECO were made once, and their inputs are equal in content at
-09d9296, so the stamps left them alone. It is therefore not a run from an
-empty folder at the final commit, and none has been made at 09d9296.
+Release 1.1 is commit fb6baff (section 5). Its run of record, run 26
+(`runs/26_run_of_record.rst`), is `make signoff` from an empty build folder
+in a fresh clone of that commit. It ended SIGNOFF PASS with 28 checks
+passed on a layout that carries the spare cells, and `make release`
+(`signoff run --release`) on the same final database then ended SIGNOFF
+PASS with 29 checks passed. The flow, constraints, RTL, bench and sign-off
+configuration of fb6baff are those of 09d9296, where run 25 first made the
+release in four restarts, and run 26 repeated run 25's databases and
+figures exactly. Later commits change only this README, `doc/` and `runs/`,
+which no stage reads. Release 1.0 is commit b45ffb4 with run 22 as its run
+of record, and it stays buildable from that commit. The figures of the
+table below are run 26's.
 
 One item is still open, and the block is therefore not signed off as a
 whole. The project's own clock check fails on the SRAM clock advance at FF,
 6.2 ps at bank 1 in `func` against the plan's 30 ps (5.4 to 14.3 ps over
-the four modes),
-and the item stands in `signoff/pending` (section 4). The sign-off command
-does not measure this advance. Every other own check passes.
+the four modes), and the item stands in `signoff/pending` (section 4). The
+sign-off command does not measure this advance. Every other own check
+passes, and `make signoff` ends with exit status 2 on the clock check.
 
 Since release 1.0 the flow has gained spare cells (49 groups of eight over
 every logic region, plan section 5.5), a scan capture simulation of the
@@ -55,7 +53,10 @@ shift simulation (plan section 9), a clock check on global route parasitics
 of its own, and a threshold swap stage on the routed database (`make
 vt-swap`). A fifth attempt at the SRAM advance, the branch taken off the
 register tree's trunk and top buffer, reached the far banks later than the
-branch from the port (run 23), so the clock tree is release 1.0's.
+branch from the port (run 23), so the clock tree is release 1.0's. A sixth,
+inverter repeaters on the branch, was tried at global route only (run 27,
+branch `trial/sram-inverter-chain`) and is estimated to fall short once
+routed.
 
 The RTL is frozen at commit 2d9f940, and the outline at 231.498 x 347.490
 um of core.
@@ -65,37 +66,38 @@ figure, the run that produced it and the commit of that run.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Lookups per microsecond | 1000 | 1000 | run 25, bench `+test=workload` | 09d9296 |
-| Latency, input valid to result | at most 11 cycles | 10 | run 25, bench `+test=workload` | 09d9296 |
-| MBIST run time | at most 25,000 cycles | 20,488 (20,720 from COMMAND to idle) | run 25, bench `+test=mbist` | 09d9296 |
-| MBIST on all 22 macros | every pass flag | pass, one stuck bit per macro type fails exactly its macro | run 25, bench and gate-level `+test=mbist` | 09d9296 |
-| Line and branch coverage | 90% | 99.8% and 99.7% | run 25 | 09d9296 |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | run 25 | 09d9296 |
-| Utilization | 56% at freeze | 55.9% at freeze, 57.9% routed | floorplan, run 25 | b1759a3, 09d9296 |
-| Scan chains | 16, at most 700, within 2% | 16 of 250 or 251, 0.4% apart | run 25 | 09d9296 |
-| Setup WNS at SS, func and mbist | 0 ps | +16.8 ps | run 25 | 09d9296 |
-| Hold WNS, every mode at SS, TT and FF | 0 ps | +8.8 ps (FF) | run 25 | 09d9296 |
-| Slew, capacitance, port buffers | Liberty's and the SDC's | pass | run 25 | 09d9296 |
-| Clock-pin slew at TT | 60 ps | 28.9 ps | run 25 | 09d9296 |
-| Router faults, DRC and LVS | none | 0, 0, pass | run 25 | 09d9296 |
-| Gate-level simulation, equivalence, crossings | every run and point | pass | run 25 | 09d9296 |
-| Static IR drop, func and mbist, TT, bumps centred | 3% per rail | VDD 1.50% and 1.48%, VSS 1.02% and 0.94% (estimate) | run 25 | 09d9296 |
-| Static IR drop, func and mbist, TT, worst bump offset | 3% per rail | VDD 2.14% and 2.13%, VSS 1.44% and 1.39% (estimate) | run 25 | 09d9296 |
-| Static IR drop, func, SS | recorded | VDD 1.74%, VSS 1.16%; 2.61% and 1.66% at the worst offset (estimate) | run 25 | 09d9296 |
-| Power, workload | 120 to 150 mW expected | 121.8 mW (estimate) | run 25 | 09d9296 |
-| Scan shift through every chain, final netlist | 16 chains | pass, 4,001 flops | run 25 | 09d9296 |
-| Scan capture through every macro bypass, final netlist | 22 macros | pass, 4,384 of 4,384 bank and 488 of 491 table input bits seen | run 25 | 09d9296 |
-| Four-state reset simulation | no unknown control output | pass, 2,000 samples | run 25 | 09d9296 |
-| SLVT share | at most 25% of cells | 0.1% | run 25 | 09d9296 |
-| Spare cells | every logic region | 49 groups, 392 cells, 45.0 um2, nearest 7.4 to 34.4 um | run 25 | 745d6b8 |
-| Clock skew and insertion at SS | plan's 60 and 350 ps | 54.2 ps, 331.9 ps | run 25 | 09d9296 |
-| SRAM clock advance, SS and FF | plan's 30 to 175 ps | SS 54.7 to 143.5 ps; FF 6.2 ps at bank 1 (open) | run 25 | 09d9296 |
+| Lookups per microsecond | 1000 | 1000 | run 26, bench `+test=workload` | fb6baff |
+| Latency, input valid to result | at most 11 cycles | 10 | run 26, bench `+test=workload` | fb6baff |
+| MBIST run time | at most 25,000 cycles | 20,488 (20,720 from COMMAND to idle) | run 26, bench `+test=mbist` | fb6baff |
+| MBIST on all 22 macros | every pass flag | pass, one stuck bit per macro type fails exactly its macro | run 26, bench and gate-level `+test=mbist` | fb6baff |
+| Line and branch coverage | 90% | 99.8% and 99.7% | run 26 | fb6baff |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | run 26 | fb6baff |
+| Utilization | 56% at freeze | 55.9% at freeze, 57.9% routed | floorplan, run 26 | b1759a3, fb6baff |
+| Scan chains | 16, at most 700, within 2% | 16 of 250 or 251, 0.4% apart | run 26 | fb6baff |
+| Setup WNS at SS, func and mbist | 0 ps | +16.8 ps | run 26 | fb6baff |
+| Hold WNS, every mode at SS, TT and FF | 0 ps | +8.8 ps (FF) | run 26 | fb6baff |
+| Slew, capacitance, port buffers | Liberty's and the SDC's | pass | run 26 | fb6baff |
+| Clock-pin slew at TT | 60 ps | 28.9 ps | run 26 | fb6baff |
+| Router faults, DRC and LVS | none | 0, 0, pass | run 26 | fb6baff |
+| Gate-level simulation, equivalence, crossings | every run and point | pass | run 26 | fb6baff |
+| Static IR drop, func and mbist, TT, bumps centred | 3% per rail | VDD 1.50% and 1.48%, VSS 1.02% and 0.94% (estimate) | run 26 | fb6baff |
+| Static IR drop, func and mbist, TT, worst bump offset | 3% per rail | VDD 2.14% and 2.13%, VSS 1.44% and 1.39% (estimate) | run 26 | fb6baff |
+| Static IR drop, func, SS | recorded | VDD 1.74%, VSS 1.16%; 2.61% and 1.66% at the worst offset (estimate) | run 26 | fb6baff |
+| Power, workload | 120 to 150 mW expected | 121.8 mW (estimate) | run 26 | fb6baff |
+| Scan shift through every chain, final netlist | 16 chains | pass, 4,001 flops | run 26 | fb6baff |
+| Scan capture through every macro bypass, final netlist | 22 macros | pass, 4,384 of 4,384 bank and 488 of 491 table input bits seen | run 26 | fb6baff |
+| Four-state reset simulation | no unknown control output | pass, 2,000 samples | run 26 | fb6baff |
+| SLVT share | at most 25% of cells | 0.1% | run 26 | fb6baff |
+| Spare cells | every logic region | 49 groups, 392 cells, 45.0 um2, nearest 7.4 to 34.4 um | run 26 | fb6baff |
+| Clock skew and insertion at SS | plan's 60 and 350 ps | 54.2 ps, 331.9 ps | run 26 | fb6baff |
+| SRAM clock advance, SS and FF | plan's 30 to 175 ps | SS 54.7 to 143.5 ps; FF 6.2 ps at bank 1 (open) | run 26 | fb6baff |
 
-The records of runs 12 to 25 in `runs/` give the bench changes, the IR at
+The records of runs 12 to 27 in `runs/` give the bench changes, the IR at
 the worst bump offset, the hand-off views, the mutant proof, the clock tree
-trials, the wide rule and the spine taps for the SRAM branch, and the runs
-of record. Run 25's ECO added the same cells as run 24's, 1,405 hold cells
-in all, of which 40 stand on a macro input pin.
+trials, the wide rule, the spine taps and the inverter repeaters for the
+SRAM branch, and the runs of record. The ECO of runs 25 and 26 added the
+same cells as run 24's, 1,405 hold cells in all, of which 40 stand on a
+macro input pin.
 
 ## 2. Building
 
@@ -162,16 +164,18 @@ reasoning, and are not yet closed.
   the flops, and the planted bypass fault was found by those loads, not by
   the ten loads shifted through the chains.
 - The SRAM clock branch reaches the far banks, about 300 um from the `clk`
-  port and from the write buffer, only 5.8 ps ahead of their registers at
-  FF in runs 18 and 22 and 6.2 ps in run 25 (func; 5.4 to 14.3 ps over the
-  four modes). Five attempts missed the plan's 30 ps: LVT chains
-  and chains from the register trunk (run 16), SLVT chains with padding
-  (runs 16 to 18), the wide routing rule (runs 19 to 21, 28.8 ps routed but
-  failing sign-off's routing spacing, off by default) and the branch taken
-  off the register tree's trunk and top (run 23, -25.6 ps on global route,
-  setting `TREE_SRAM_TAP`). The advance is measured against the mean of
-  all registers around a macro, which bounds neither the earliest launch
-  nor the latest capture register (design review, section 3).
+  port and from the write buffer, only 5.8 ps ahead of their registers at FF
+  in runs 18 and 22 and 6.2 ps in runs 25 and 26 (func; 5.4 to 14.3 ps over
+  the four modes). Five attempts missed the plan's 30 ps: LVT chains and
+  chains from the register trunk (run 16), SLVT chains with padding (runs 16
+  to 18), the wide routing rule (runs 19 to 21, 28.8 ps routed but failing
+  sign-off's routing spacing, off by default) and the branch taken off the
+  register tree's trunk and top (run 23, -25.6 ps on global route, setting
+  `TREE_SRAM_TAP`). Inverter repeaters every 50 um gained 7.6 ps on the
+  global route estimate, which reads 13 to 35 ps high at the far banks, and
+  were not built (run 27). The advance is measured against the mean of all
+  registers around a macro, which bounds neither the earliest launch nor the
+  latest capture register (design review, section 3).
 - The spare cells have not been used by a metal-only change, so no ECO has
   yet shown that one can be wired in metal alone.
 - The router and sign-off's routing check disagree on the spacing beside a
@@ -180,7 +184,8 @@ reasoning, and are not yet closed.
 - The ECO's incremental detailed route visits the whole die in its first
   iterations, so each attempt costs about 30 minutes however small the
   change is. Its first attempt stops at DRT-1231 in iteration 2 on this
-  layout, and only the second, in a new session, routes clean (run 25). A
+  layout, and only the second, in a new session, routes clean (runs 25
+  and 26). A
   second `detailed_route` in the same session stalled at 276 markers (run
   24), and the cause inside the router was not examined.
 - The ECO's repair sessions judge setup on the parasitics of the database
@@ -206,11 +211,11 @@ its commit. Both are described in the next table.
 
 | Item | Release 1.1 | Release 1.0 |
 |---|---|---|
-| Commit | 09d9296 | b45ffb4 |
-| Run of record | run 25, `make signoff`, SIGNOFF PASS, 28 checks; the stages before the ECO made from an empty build folder at 745d6b8 and equal in content at 09d9296 | run 22, `make signoff` from an empty build folder, SIGNOFF PASS, 28 checks |
-| Release bars | `make release` on run 25's final database, SIGNOFF PASS, 29 checks, record 24 of 24 figures equal to `runs/signoff.csv` | `make release` on run 22's final database, SIGNOFF PASS, 29 checks, figures equal to `runs/signoff.csv` |
+| Commit | fb6baff (flow and design files as at 09d9296) | b45ffb4 |
+| Run of record | run 26, `make signoff` from an empty build folder, SIGNOFF PASS, 28 checks, every figure equal to run 25's at 09d9296 | run 22, `make signoff` from an empty build folder, SIGNOFF PASS, 28 checks |
+| Release bars | `make release` on run 26's final database, SIGNOFF PASS, 29 checks, record 24 of 24 figures equal to `runs/signoff.csv` | `make release` on run 22's final database, SIGNOFF PASS, 29 checks, figures equal to `runs/signoff.csv` |
 | Open | SRAM clock advance at FF, 6.2 ps against 30 ps (own clock check, `signoff/pending`) | SRAM clock advance at FF, 5.8 ps against 30 ps |
-| Views | rebuilt by `make signoff` from the final database, read by `make handoff-check` with no failure (run 25) | `make handoff` from a clean checkout, read by `make handoff-check` with no failure (run 22) |
+| Views | rebuilt by `make signoff` from the final database, read by `make handoff-check` with no failure (run 26) | `make handoff` from a clean checkout, read by `make handoff-check` with no failure (run 22) |
 
 Release 1.1 differs from release 1.0 in the following ways. The layout
 carries 49 groups of spare cells for a metal-only change. The scan capture
