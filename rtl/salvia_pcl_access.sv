@@ -46,6 +46,8 @@ module salvia_pcl_access (
   output logic [31:0]  read_buffer,
   output logic         core_busy,
   output logic         core_busy_registered,
+  output logic         core_running,
+  output logic         core_running_registered,
   output logic         tables_valid,
   output logic [15:0]  port_corrected_count,
   output logic [15:0]  port_uncorrectable_count,
@@ -81,8 +83,10 @@ module salvia_pcl_access (
   logic         acknowledge_owed_q;
   logic         initialize_running_q;
   logic [10:0]  initialize_done_q;
+  logic         initialized_in_apb_reset_q;
   logic         tables_valid_q;
   logic         core_busy_q;
+  logic         core_running_q;
   logic [31:0]  read_buffer_q;
 
   logic         start_write;
@@ -259,15 +263,25 @@ module salvia_pcl_access (
     end
   end
 
-  // Every run starts with tables_valid already 0, so a core reset that aborts
-  // a run has nothing to clear and the flag needs only the APB reset.
+  // An initialization that completes while presetn is low still sets
+  // tables_valid, so the APB reset clears the flag only when no
+  // initialization has completed since it began. Every run starts with the
+  // flag already 0, so a core reset that aborts a run has nothing to clear.
   always_ff @(posedge clk) begin
-    if (apb_reset) begin
-      tables_valid_q <= 1'b0;
-    end else if (start_initialize | start_mbist) begin
+    if (core_reset | ~apb_reset) begin
+      initialized_in_apb_reset_q <= 1'b0;
+    end else if (initialize_complete) begin
+      initialized_in_apb_reset_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_initialize | start_mbist) begin
       tables_valid_q <= 1'b0;
     end else if (initialize_complete & ~core_reset) begin
       tables_valid_q <= 1'b1;
+    end else if (apb_reset & ~initialized_in_apb_reset_q) begin
+      tables_valid_q <= 1'b0;
     end
   end
 
@@ -304,6 +318,19 @@ module salvia_pcl_access (
   end
 
   assign core_busy_registered = core_busy_q;
+
+  // Running flag of an initialization or MBIST run
+  assign core_running = initialize_running_q | mbist_running;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      core_running_q <= 1'b0;
+    end else begin
+      core_running_q <= core_running;
+    end
+  end
+
+  assign core_running_registered = core_running_q;
 
   // ---------------------------------------------------------------------------
   // Read buffer

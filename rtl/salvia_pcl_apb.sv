@@ -36,6 +36,7 @@ module salvia_pcl_apb #(
   input  logic               status_capture,
   input  logic               status_acknowledge,
   input  logic               status_busy,
+  input  logic               status_running,
   input  logic               status_tables_valid,
   input  logic               status_mbist_done,
   input  logic               status_mbist_pass,
@@ -50,7 +51,8 @@ module salvia_pcl_apb #(
   input  logic [10:0]        status_first_error_address,
   input  logic [MACROS-1:0]  status_mbist_fail,
   input  logic [15:0]        status_mbist_cycles,
-  input  logic               core_busy_synchronized
+  input  logic               core_busy_synchronized,
+  input  logic               core_running_synchronized
 );
 
   localparam logic [31:0] IDENTIFIER               = 32'h5043_4C10;
@@ -79,6 +81,7 @@ module salvia_pcl_apb #(
   logic        data_word;
   logic [2:0]  data_index;
   logic        busy;
+  logic        status_in_reset;
   logic        locked;
   logic        opcode_valid;
   logic        table_valid;
@@ -103,7 +106,9 @@ module salvia_pcl_apb #(
 
   logic                    mirror_acknowledge_q;
   logic                    mirror_busy_q;
+  logic                    mirror_running_q;
   logic                    mirror_tables_valid_q;
+  logic                    core_reset_settling_q;
   logic                    mirror_clock;
   logic [MIRROR_WIDTH-1:0] mirror_q;
   logic [MIRROR_WIDTH-1:0] mirror_next;
@@ -117,6 +122,31 @@ module salvia_pcl_apb #(
     end else if (status_capture) begin
       mirror_acknowledge_q <= status_acknowledge;
       mirror_busy_q        <= status_busy;
+    end
+  end
+
+  // The running flag survives an APB reset, and a run seen during the reset
+  // sets it, so busy stays 1 after the reset until a snapshot taken after
+  // the run's end arrives with its tables_valid, mbist_done and mbist_pass.
+  always_ff @(posedge pclk) begin
+    if (core_in_reset) begin
+      mirror_running_q <= 1'b0;
+    end else if (apb_reset & core_running_synchronized) begin
+      mirror_running_q <= 1'b1;
+    end else if (status_capture) begin
+      mirror_running_q <= status_running;
+    end
+  end
+
+  // After a core reset the mirror may still hold tables_valid from before
+  // an aborted run, so core_in_reset reads 1 until the first snapshot taken
+  // after the reset has been mirrored. Under the APB reset as well, both
+  // sides hold their reset values and nothing is left to settle.
+  always_ff @(posedge pclk) begin
+    if (core_in_reset) begin
+      core_reset_settling_q <= 1'b1;
+    end else if (status_capture | apb_reset) begin
+      core_reset_settling_q <= 1'b0;
     end
   end
 
@@ -194,10 +224,12 @@ module salvia_pcl_apb #(
   // A command stays busy until its acknowledge has arrived and a snapshot
   // taken after the acknowledge has been mirrored, so the running flag of an
   // initialization or MBIST run takes over without a gap. The synchronized
-  // core busy level keeps busy correct right after an APB reset, before the
-  // first snapshot arrives.
-  assign busy   = command_pending | (command_request ^ mirror_acknowledge_q) | mirror_busy_q | core_busy_synchronized;
-  assign locked = busy | core_in_reset;
+  // core busy level covers a run that a command racing with an APB reset
+  // started, until its first snapshot arrives.
+  assign busy            = command_pending | (command_request ^ mirror_acknowledge_q) | mirror_busy_q |
+                           mirror_running_q | core_busy_synchronized;
+  assign status_in_reset = core_in_reset | core_reset_settling_q;
+  assign locked          = busy | status_in_reset;
 
   // ---------------------------------------------------------------------------
   // Address decode and checks
@@ -235,7 +267,7 @@ module salvia_pcl_apb #(
     end else begin
       case (word)
         WORD_ID:                   read_value = IDENTIFIER;
-        WORD_STATUS:               read_value = {27'd0, core_in_reset, mirror_mbist_pass, mirror_mbist_done, mirror_tables_valid_q, busy};
+        WORD_STATUS:               read_value = {27'd0, status_in_reset, mirror_mbist_pass, mirror_mbist_done, mirror_tables_valid_q, busy};
         WORD_COMMAND:              read_value = '0;
         WORD_TABLE:                read_value = {26'd0, table_q};
         WORD_ADDRESS:              read_value = {13'd0, slice_q, 5'd0, address_q};

@@ -166,6 +166,8 @@ module salvia_pcl_control #(
   logic [31:0]       read_buffer;
   logic              core_busy;
   logic              core_busy_registered;
+  logic              core_running;
+  logic              core_running_registered;
   logic              tables_valid;
   logic [15:0]       port_corrected_count;
   logic [15:0]       port_uncorrectable_count;
@@ -214,6 +216,8 @@ module salvia_pcl_control #(
     .read_buffer               (read_buffer),
     .core_busy                 (core_busy),
     .core_busy_registered      (core_busy_registered),
+    .core_running              (core_running),
+    .core_running_registered   (core_running_registered),
     .tables_valid              (tables_valid),
     .port_corrected_count      (port_corrected_count),
     .port_uncorrectable_count  (port_uncorrectable_count),
@@ -255,7 +259,7 @@ module salvia_pcl_control #(
   // Status crossing
   // ---------------------------------------------------------------------------
 
-  localparam int STATUS_WIDTH = 5 + 6 * 16 + 18 + MACROS + 16;
+  localparam int STATUS_WIDTH = 6 + 6 * 16 + 18 + MACROS + 16;
 
   logic [STATUS_WIDTH-1:0] status;
   logic [STATUS_WIDTH-1:0] status_held;
@@ -263,6 +267,7 @@ module salvia_pcl_control #(
 
   logic                    status_acknowledge;
   logic                    status_busy;
+  logic                    status_running;
   logic                    status_tables_valid;
   logic                    status_mbist_done;
   logic                    status_mbist_pass;
@@ -282,6 +287,7 @@ module salvia_pcl_control #(
   // a snapshot taken after a command's acknowledge from an older one.
   assign status = {command_acknowledge_state,
                    core_busy,
+                   core_running,
                    tables_valid,
                    mbist_done,
                    mbist_pass,
@@ -312,6 +318,7 @@ module salvia_pcl_control #(
 
   assign {status_acknowledge,
           status_busy,
+          status_running,
           status_tables_valid,
           status_mbist_done,
           status_mbist_pass,
@@ -328,18 +335,26 @@ module salvia_pcl_control #(
           status_mbist_cycles} = status_held;
 
   // ---------------------------------------------------------------------------
-  // Busy level crossing
+  // Busy and running level crossings
   // ---------------------------------------------------------------------------
 
   logic core_busy_synchronized;
+  logic core_running_synchronized;
 
-  // Not cleared by the APB reset, so busy is still right for a run that goes
-  // on through an APB reset.
+  // Neither level is cleared by the APB reset, so busy is still right for a
+  // run that goes on through an APB reset.
   salvia_pcl_synchronizer u_busy_synchronizer (
     .clock        (apb_clock),
     .reset        (core_reset_apb),
     .data         (core_busy_registered),
     .synchronized (core_busy_synchronized)
+  );
+
+  salvia_pcl_synchronizer u_running_synchronizer (
+    .clock        (apb_clock),
+    .reset        (core_reset_apb),
+    .data         (core_running_registered),
+    .synchronized (core_running_synchronized)
   );
 
   // ---------------------------------------------------------------------------
@@ -376,6 +391,7 @@ module salvia_pcl_control #(
     .status_capture             (status_capture),
     .status_acknowledge         (status_acknowledge),
     .status_busy                (status_busy),
+    .status_running             (status_running),
     .status_tables_valid        (status_tables_valid),
     .status_mbist_done          (status_mbist_done),
     .status_mbist_pass          (status_mbist_pass),
@@ -390,7 +406,8 @@ module salvia_pcl_control #(
     .status_first_error_address (status_first_error_address),
     .status_mbist_fail          (status_mbist_fail),
     .status_mbist_cycles        (status_mbist_cycles),
-    .core_busy_synchronized     (core_busy_synchronized)
+    .core_busy_synchronized     (core_busy_synchronized),
+    .core_running_synchronized  (core_running_synchronized)
   );
 
 endmodule

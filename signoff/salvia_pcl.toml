@@ -95,8 +95,9 @@ from   = ["u_control.u_command_crossing.request_q",
           "u_control.u_command_crossing.acknowledge_q",
           "u_control.u_status_crossing.update_q",
           "u_control.u_status_crossing.acknowledge_q",
-          "u_control.u_access.core_busy_q"]
-reason = "Command request and acknowledge toggles, status snapshot toggles and the busy level, each into a two-flop synchronizer"
+          "u_control.u_access.core_busy_q",
+          "u_control.u_access.core_running_q"]
+reason = "Command request and acknowledge toggles, status snapshot toggles, and the busy and running levels, each into a two-flop synchronizer"
 
 # Held data
 [[crossing]]
