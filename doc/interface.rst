@@ -90,6 +90,9 @@ Clock       Period   Domain
 ``pclk``    10 ns    APB registers and staging
 =========== ======== ========================================================
 
+The rules of this document are given for ``clk`` at 1.0 ns and ``pclk`` at
+10 ns in func and mbist (section 11), and other periods are not specified.
+
 ``rst_n`` is the core reset and ``presetn`` the APB reset. Both are active
 low and may be asserted and released at any time relative to either clock.
 Each is synchronized in both domains, so assertion and release take effect
@@ -355,6 +358,13 @@ Bit   Name              Meaning
 4     core_in_reset     The core is in reset, as seen from the APB side
 ===== ================= ================================================================
 
+tables_valid, mbist_done and mbist_pass may lag the core by a few ``pclk``
+cycles while busy is 1. A read that shows busy 0 shows them as they stand
+after the command or the reset, except in the first 3 ``pclk`` cycles after
+the APB side leaves an APB reset (section 10.2). A read in that time may
+show busy 0 with tables_valid at 0 and mbist_done and mbist_pass as they
+were held before the reset.
+
 6.2 Table access registers
 --------------------------
 
@@ -378,7 +388,8 @@ slices 2 to 7 of it are 0.
 MBIST_FAIL has one sticky flag per macro, with the index given below. The
 flags, mbist_done, mbist_pass and MBIST_CYCLES are cleared when a run starts
 and by a core reset. MBIST_CYCLES counts ``clk`` cycles from the engine's
-first operation to done.
+first operation to done. A complete run reads 20,488, which is 20,480 March
+operations and 8 cycles that flush the last reads.
 
 ============ ==================================
 Bit          Macro
@@ -467,7 +478,8 @@ of every table. With the input idle it takes 2,048 cycles.
 MBIST needs every macro. From the cycle the command reaches the core, keys
 are refused: a refused key is dropped, gives no result and is counted in
 REFUSED_KEYS. Keys accepted before that cycle complete normally. The March
-C- run takes about 20,480 cycles, and the specification's limit is 25,000.
+C- run's length is given with MBIST_CYCLES in section 6.3, and the
+specification's limit is 25,000 cycles.
 After the run, keys are accepted again before busy falls. The tables then
 hold zeros where their cells are good, and STATUS.tables_valid stays 0 until
 an initialization completes.
@@ -541,7 +553,9 @@ resets may overlap in any way and be released in either order.
 10.2 Outcomes at a reset
 ------------------------
 
-The outcome of each reset at each point of operation is given below.
+The outcome of each reset at each point of operation is given below. A
+write or read is launched when it takes its empty slot (section 8.3), and
+one still waiting for an empty cycle is not.
 
 .. list-table:: Outcome of a reset
    :header-rows: 1
@@ -577,9 +591,10 @@ The outcome of each reset at each point of operation is given below.
        then completes normally.
    * - ``presetn`` during a write or read
      - A command not yet launched is dropped. A launched slot completes with
-       its word and address held. A command racing with the reset either
-       completes whole or is dropped. busy reads 0 once the APB side is out
-       of reset.
+       its word and address held. A read does not load READ_DATA after the
+       reset, so READ_DATA reads 0 until the next read completes. A command
+       racing with the reset either completes whole or is dropped. busy
+       reads 0 once the APB side is out of reset.
    * - ``presetn`` during initialization or MBIST
      - The run continues and ends normally. busy reads 1 until it ends, and
        tables_valid is set when an initialization completes.

@@ -650,9 +650,10 @@ One March C- engine in the ``clk`` domain drives all 22 collars at once. It
 runs ⇕(w0), ⇑(r0,w1), ⇑(r1,w0), ⇓(r0,w1), ⇓(r1,w0), ⇕(r0) over addresses 0
 to 2047, ten operations per address, and each collar enables its macro only
 below its own depth (64, 256 or 2048). The run takes 10 x 2,048 = 20,480
-cycles and a few more between elements, against the specification's limit
-of 25,000. Testing the macros one after another instead would take 81,920
-cycles for the four 2048-word macros alone.
+cycles of March operations and 8 more that flush the last reads, 20,488 in
+all, against the specification's limit of 25,000. Testing the macros one
+after another instead would take 81,920 cycles for the four 2048-word
+macros alone.
 
 The engine drives the broadcast in cycle t, each collar registers it at
 t + 1 and drives its macro, the macro reads at edge t + 2, and the collar

@@ -74,8 +74,8 @@ figure, the run that produced it and the commit of that run.
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | run 26 | fb6baff |
 | Utilization | 56% at freeze | 55.9% at freeze, 57.9% routed | floorplan, run 26 | b1759a3, fb6baff |
 | Scan chains | 16, at most 700, within 2% | 16 of 250 or 251, 0.4% apart | run 26 | fb6baff |
-| Setup WNS at SS, func and mbist | 0 ps | +16.8 ps | run 26 | fb6baff |
-| Hold WNS, every mode at SS, TT and FF | 0 ps | +8.8 ps (FF) | run 26 | fb6baff |
+| Setup WNS at SS, func and mbist | 0 ps | +16.8 ps (estimate) | run 26 | fb6baff |
+| Hold WNS, every mode at SS, TT and FF | 0 ps | +8.8 ps at FF (estimate) | run 26 | fb6baff |
 | Slew, capacitance, port buffers | Liberty's and the SDC's | pass | run 26 | fb6baff |
 | Clock-pin slew at TT | 60 ps | 28.9 ps | run 26 | fb6baff |
 | Router faults, DRC and LVS | none | 0, 0, pass | run 26 | fb6baff |
@@ -91,6 +91,14 @@ figure, the run that produced it and the commit of that run.
 | Spare cells | every logic region | 49 groups, 392 cells, 45.0 um2, nearest 7.4 to 34.4 um | run 26 | fb6baff |
 | Clock skew and insertion at SS | plan's 60 and 350 ps | 54.2 ps, 331.9 ps | run 26 | fb6baff |
 | SRAM clock advance, SS and FF | plan's 30 to 175 ps | SS 54.7 to 143.5 ps; FF 6.2 ps at bank 1 (open) | run 26 | fb6baff |
+
+The setup and hold figures are estimates, because the SRAM macros have a
+typical Liberty only and are timed with it derated by 10%. The setup
+figure includes the macro input pins at SS, and before the swap stage its
+worst path ran from the write buffer to bank 9's write data pin
+`wd_in[136]`, a setup check at the macro (run 25). The hold figure
+includes the macro input pins at FF, whose hold rests on the ECO's hold
+cells (section 5).
 
 The records of runs 12 to 27 in `runs/` give the bench changes, the IR at
 the worst bump offset, the hand-off views, the mutant proof, the clock tree
@@ -223,12 +231,12 @@ simulation of the final netlist runs in `make signoff` and passed through
 all 22 macro bypasses, with 3 of the 491 table input bits unseen. The ECO
 route runs each attempt in a session of its own, and a threshold swap
 stage after it judges setup on the rerouted database's extraction, which
-took func setup at SS from -2.6 to +16.8 ps with one swap. The clock tree
-and the RTL are those of release 1.0.
+took func setup at SS from -2.6 to +16.8 ps with one swap, both estimates
+(section 1). The clock tree and the RTL are those of release 1.0.
 
 The block is not signed off as a whole while the open item stands. In
 both releases some macros' clocks lead their registers by less than the
 plan's 30 ps at FF, so the hold of their input pins rests on the ECO's hold
 cells instead of the clock lead. Sign-off timed that hold at FF in every
-mode, and the least slack was +8.8 ps in release 1.1 (+10.9 ps in release
-1.0).
+mode, and the least slack was +8.8 ps in release 1.1 and +10.9 ps in
+release 1.0, both estimates (section 1).
