@@ -340,7 +340,9 @@ COMMAND returns 0. Every other offset is unmapped.
 
 The registers from 0x050 to 0x074 live in the ``clk`` domain. APB reads a
 held copy that is refreshed continuously, and the value read is at most
-1 us old. While STATUS.core_in_reset is 1 they read 0.
+1 us old. They read 0 from the ``pclk`` cycle after STATUS.core_in_reset
+rises until it falls. In the cycle in which it rises they may still read
+their values from before the reset.
 
 6.1 STATUS
 ----------
@@ -360,10 +362,7 @@ Bit   Name              Meaning
 
 tables_valid, mbist_done and mbist_pass may lag the core by a few ``pclk``
 cycles while busy is 1. A read that shows busy 0 shows them as they stand
-after the command or the reset, except in the first 3 ``pclk`` cycles after
-the APB side leaves an APB reset (section 10.2). A read in that time may
-show busy 0 with tables_valid at 0 and mbist_done and mbist_pass as they
-were held before the reset.
+after the command or the reset.
 
 6.2 Table access registers
 --------------------------
