@@ -451,9 +451,12 @@ command is in progress at a time, because every write to COMMAND, TABLE,
 ADDRESS or DATAn while busy is refused with ``apb_slverr``. Reads are always
 allowed, so STATUS can be polled.
 
-Initialize and MBIST start are acknowledged to the APB side when they start
-in the core. From then on busy follows the core's running flag, without a
-gap, until the run ends.
+A command reaches the core at the third or fourth ``clk`` edge after the
+``pclk`` edge that ends its COMMAND write, as the request synchronizer
+resolves. Initialize and MBIST start are acknowledged to the APB side when
+they start in the core. From then on busy follows the core's running flag,
+without a gap, until the run ends. Every STATUS read that starts 8 ``pclk``
+cycles or more after a command has ended in the core shows busy 0.
 
 After a clear counters command, the counters read 0 (or count events that
 came after the clear) from 1 us after busy falls.
