@@ -672,9 +672,16 @@ command complete normally, so MBIST adds no cycle to the lookup latency.
 11. RTL freeze
 ==============
 
-The RTL is frozen at commit 2d9f940, the last change under ``rtl/``. Its
-synthesis holds 22 macros of 39,195.6 um2 and 53,426 cells of 5,810.6 um2,
-so the core at 56% utilization and 1.5:1 is 80,368 um2. Rounded up to whole
+The RTL was frozen at commit 2d9f940, and the floorplan below rests on that
+netlist. The RTL changed once after the freeze, at commit dcd3c0b, because
+two tests of the status path failed on it. An initialization that ended
+while presetn was low left tables_valid at 0, and after either reset STATUS
+could show busy 0 with tables_valid, mbist_done or mbist_pass from before
+the reset, or show busy 1 again after it had read 0 (interface sections
+6.1, 8.2 and 10.2). The change adds a synchronizer for the core's running
+flag and a few registers in the control, and leaves the frozen outline as it
+is. The freeze's synthesis holds 22 macros of 39,195.6 um2 and 53,426 cells
+of 5,810.6 um2, so the core at 56% utilization and 1.5:1 is 80,368 um2. Rounded up to whole
 sites and rows this gives the frozen core of 231.498 x 347.490 um inside a
 margin of 2.16 um, a die of 235.818 x 351.810 um. The floorplan script reads
 the frozen outline and still prints the derivation from the netlist, so a
