@@ -169,10 +169,13 @@ first, serious ones before lesser ones, and those of the second reading last.
      - ``+test=resets``
    * - The corner for static IR drop was unstated.
      - Lesser
-     - The typical corner for sign-off, with the slow corner given in the
-       run record.
-     - Signoff run, IR at TT in ``func`` and ``mbist``, and the IR run at
-       SS in ``func``, whose verdict sign-off does not count
+     - The slow corner, SS at 0.63 V and 100 C, where the drop is largest.
+       Each rail's drop is taken as a share of that corner's supply, in
+       ``func`` and in ``mbist`` with every macro active.
+     - IR runs at SS in ``func`` and ``mbist``, with the bump array centred
+       and at each rail's worst offset, whose failing verdict fails ``make
+       signoff``. The signoff run and the IR runs at TT judge the typical
+       corner as well.
    * - A command written while the previous one still waits for an empty
        slot under continuous keys overwrites the staging under it, and APB
        has no way to know when a command has finished.

@@ -346,18 +346,31 @@ capture-sim-failing: $(BUILD_DIR)/6_final.odb
 reset-sim:
 	python3 scripts/reset_x_sim.py --work build/reset_sim
 
-# The layout to GDS, then the sign-off command and the project's own checks.
-# A clean checkout builds every stage; in a work tree the content stamps
-# rerun only the stages whose inputs changed. IR in mbist is a limit of its
-# own; the drop at SS is recorded only. The command's verdict is kept even
-# when a later step fails.
 MBIST_POWER := -D power_run=test=mbist -D power_mode=mbist \
                -D power_from=mbist_window_start_ns -D power_to=mbist_window_end_ns
+SLOW_POWER  := -D power_corner=SS
 FINAL       := $(BUILD_DIR)/6_final.odb
 
+# -----------------------------------------------------------------------------
+# Static IR drop
+# -----------------------------------------------------------------------------
+
+# The specification's 3% per rail applies at SS, in func and in mbist with
+# every macro active. The ir check takes each rail's drop as a share of the
+# power corner's own supply (0.63 V at SS) against the locked limit, so each
+# SS run below ends in SIGNOFF FAIL, and fails make signoff, on a rail over
+# 3%. TT stays judged as well, func in the main run and the rest here.
+ir-ss: $(FINAL)
+	signoff run signoff/salvia_pcl.toml --only power,ir $(SLOW_POWER) --out build/signoff_ir_ss
+
+ir-mbist-ss: $(FINAL)
+	signoff run signoff/salvia_pcl.toml --only power,ir $(SLOW_POWER) $(MBIST_POWER) --out build/signoff_ir_mbist_ss
+
+ir-mbist: $(FINAL)
+	signoff run signoff/salvia_pcl.toml --only power,ir $(MBIST_POWER) --out build/signoff_ir_mbist
+
 # IR with each rail's bump lattice at its worst offset from the centred array
-# (run 13): the top row of bumps just off the die's north edge. func and
-# mbist at TT are judged; SS is recorded only.
+# (run 13): the top row of bumps just off the die's north edge.
 IR_OFFSET_SOURCES := $(BUILD_DIR)/ir_offset_sources.toml
 IR_OFFSET         := -D sources=$(IR_OFFSET_SOURCES)
 
@@ -365,15 +378,22 @@ $(IR_OFFSET_SOURCES): $(FINAL)
 	$(OPENROAD_PY) scripts/power_sources.py $(BUILD_DIR)/2_floorplan.odb $@ \
 	    --offset-vdd 12.5 30.5 --offset-vss 12.5 5.5
 
+ir-offset-ss: $(IR_OFFSET_SOURCES)
+	signoff run signoff/salvia_pcl.toml --only power,ir $(IR_OFFSET) $(SLOW_POWER) --out build/signoff_ir_offset_ss
+
+ir-offset-mbist-ss: $(IR_OFFSET_SOURCES)
+	signoff run signoff/salvia_pcl.toml --only power,ir $(IR_OFFSET) $(SLOW_POWER) $(MBIST_POWER) \
+	    --out build/signoff_ir_offset_mbist_ss
+
 ir-offset-func: $(IR_OFFSET_SOURCES)
 	signoff run signoff/salvia_pcl.toml --only power,ir $(IR_OFFSET) --out build/signoff_ir_offset
 
 ir-offset-mbist: $(IR_OFFSET_SOURCES)
 	signoff run signoff/salvia_pcl.toml --only power,ir $(IR_OFFSET) $(MBIST_POWER) --out build/signoff_ir_offset_mbist
 
-ir-offset-ss: $(IR_OFFSET_SOURCES)
-	signoff run signoff/salvia_pcl.toml --only power,ir $(IR_OFFSET) -D power_corner=SS \
-	    --out build/signoff_ir_offset_ss || true
+# -----------------------------------------------------------------------------
+# Sign-off runs
+# -----------------------------------------------------------------------------
 
 # Every check runs whatever the one before it gave, and the recipe fails at
 # the end if any failed.
@@ -390,6 +410,10 @@ final-checks: signoff-full
 	$(CLOCK_CHECK) --work build/checks/clock_capture --sdc constraints/capture.sdc --test-mode || status=1; \
 	exit $$status
 
+# The layout to GDS, then the sign-off command and the project's own checks.
+# A clean checkout builds every stage; in a work tree the content stamps
+# rerun only the stages whose inputs changed. The command's verdict is kept
+# even when a later step fails.
 signoff:
 	$(MAKE) finish handoff handoff-check
 	rm -f build/signoff_full.failed
@@ -399,10 +423,11 @@ signoff:
 # Each sign-off run has its own output folder, so they run side by side. The
 # clock check reads the main run's parasitics, so it runs after the main run
 # whatever its verdict, which the recipe judges at the end.
-SIGNOFF_RUNS := signoff-full ir-mbist ir-ss ir-offset-func ir-offset-mbist ir-offset-ss \
+SIGNOFF_RUNS := signoff-full ir-ss ir-mbist-ss ir-offset-ss ir-offset-mbist-ss \
+                ir-mbist ir-offset-func ir-offset-mbist \
                 scan-sim capture-sim capture-sim-failing reset-sim final-checks
 
-.PHONY: signoff-full release ir-mbist ir-ss ir-offset-func ir-offset-mbist ir-offset-ss
+.PHONY: signoff-full release ir-ss ir-mbist-ss ir-offset-ss ir-offset-mbist-ss ir-mbist ir-offset-func ir-offset-mbist
 
 signoff-full: $(FINAL)
 	signoff run signoff/salvia_pcl.toml --record --out build/signoff_full || touch build/signoff_full.failed
@@ -411,9 +436,3 @@ signoff-full: $(FINAL)
 # has written the figures that the record check compares.
 release: $(FINAL)
 	signoff run signoff/salvia_pcl.toml --release --out build/signoff_release
-
-ir-mbist: $(FINAL)
-	signoff run signoff/salvia_pcl.toml --only power,ir $(MBIST_POWER) --out build/signoff_ir_mbist
-
-ir-ss: $(FINAL)
-	signoff run signoff/salvia_pcl.toml --only power,ir -D power_corner=SS --out build/signoff_ir_ss || true

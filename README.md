@@ -32,10 +32,12 @@ passed on a layout that carries the spare cells, and `make release`
 PASS with 29 checks passed. The flow, constraints, RTL, bench and sign-off
 configuration of fb6baff are those of 09d9296, where run 25 first made the
 release in four restarts, and run 26 repeated run 25's databases and
-figures exactly. Later commits change only this README, `doc/` and `runs/`,
-which no stage reads. Release 1.0 is commit b45ffb4 with run 22 as its run
-of record, and it stays buildable from that commit. The figures of the
-table below are run 26's.
+figures exactly. Later commits change this README, `doc/` and `runs/`,
+which no stage reads, and the sign-off targets, which now judge the static
+IR drop at SS in func and mbist against the 3% limit. No stage that builds
+a database has changed, and no run has yet judged SS. Release 1.0 is commit
+b45ffb4 with run 22 as its run of record, and it stays buildable from that
+commit. The figures of the table below are run 26's.
 
 One item is still open, and the block is therefore not signed off as a
 whole. The project's own clock check fails on the SRAM clock advance at FF,
@@ -80,9 +82,10 @@ figure, the run that produced it and the commit of that run.
 | Clock-pin slew at TT | 60 ps | 28.9 ps | run 26 | fb6baff |
 | Router faults, DRC and LVS | none | 0, 0, pass | run 26 | fb6baff |
 | Gate-level simulation, equivalence, crossings | every run and point | pass | run 26 | fb6baff |
+| Static IR drop, func and mbist, SS, bumps centred | 3% per rail | func VDD 1.74%, VSS 1.16% (estimate), recorded by the last run of record before SS was judged; mbist not yet run at SS | run 26 | fb6baff |
+| Static IR drop, func and mbist, SS, worst bump offset | 3% per rail | func VDD 2.61%, VSS 1.66% (estimate), recorded by the last run of record before SS was judged; mbist not yet run at SS | run 26 | fb6baff |
 | Static IR drop, func and mbist, TT, bumps centred | 3% per rail | VDD 1.50% and 1.48%, VSS 1.02% and 0.94% (estimate) | run 26 | fb6baff |
 | Static IR drop, func and mbist, TT, worst bump offset | 3% per rail | VDD 2.14% and 2.13%, VSS 1.44% and 1.39% (estimate) | run 26 | fb6baff |
-| Static IR drop, func, SS | recorded | VDD 1.74%, VSS 1.16%; 2.61% and 1.66% at the worst offset (estimate) | run 26 | fb6baff |
 | Power, workload | 120 to 150 mW expected | 121.8 mW (estimate) | run 26 | fb6baff |
 | Scan shift through every chain, final netlist | 16 chains | pass, 4,001 flops | run 26 | fb6baff |
 | Scan capture through every macro bypass, final netlist | 22 macros | pass, 4,384 of 4,384 bank and 488 of 491 table input bits seen | run 26 | fb6baff |
@@ -120,7 +123,7 @@ changes.
 | `make floorplan` | outline, macros, pins, taps and power grid |
 | `make place` | scan flops, global placement, spare cells, scan stitching and detailed placement |
 | `make grt-clock` | the clock tree and global route, then the clock check on global route parasitics |
-| `make signoff` | every stage to GDS (from nothing in a clean checkout, or the stages whose inputs changed), then `signoff run`, IR in mbist and at SS, and the project's own scripts |
+| `make signoff` | every stage to GDS (from nothing in a clean checkout, or the stages whose inputs changed), then `signoff run`, IR in func and mbist at SS and TT with the bumps centred and at the worst offset, and the project's own scripts |
 | `make release` | `signoff run --release` on the final database, after `make signoff` has recorded its figures |
 | `make handoff` | the hand-off views of section 8 of the integration notes, from the final database into `build/flow/handoff/` |
 | `make handoff-check` | reads the hand-off views as chip integration would, and fails on a missed port budget or on corner views out of order |
@@ -201,9 +204,6 @@ reasoning, and are not yet closed.
   below the retiming session's figure (run 25), and the swap stage makes up
   the difference with threshold swaps alone, which cannot help a path
   whose cells are all LVT already.
-- `scripts/ir_drop_map.py` takes every node's drop against 0.70 V, so at
-  SS, whose supply is 0.63 V, its worst figure reads 70 mV high. The SS
-  drops in the table were taken against 0.63 V by hand.
 - The IR figures rest on a bump map with each rail's bumps on a 50 um
   lattice; the worst offset of each lattice that the chip may give is run
   by `make signoff` (run 13 found it), but positions between the 12.5 um
