@@ -151,6 +151,7 @@ ci-checks: ci-place
 ci-failing: ci-place
 	python3 tests/checks/run_failing.py $(CI_DATABASE) --work build/checks --only floorplan vt scan clock_input
 	python3 tests/checks/capture_failing.py --only missing_netlist --work build/checks/capture
+	python3 tests/checks/pin_order_failing.py $(CI_DATABASE) --work build/checks/pin_order
 
 # -----------------------------------------------------------------------------
 # Scan stitching, clock tree, routing, finishing, views and sign-off

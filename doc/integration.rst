@@ -91,12 +91,15 @@ tables.
 
 The pin order and every pin's location are listed in
 ``salvia_pcl_pin_order.csv`` beside this note, one pin a line with its edge,
-layer and centre in um from the die origin. The flow's pin script
-(``flow/pins.py``) writes the list as ``pin_order.csv`` in the build folder
-when it places the pins at floorplan, and the file beside this note is a
-copy of it. The final stage also writes the pin shapes of every port,
-supply pins included, with the hand-off views of section 8, and those
-shapes are the reference should the two differ.
+layer and centre in um from the die origin. The flow's pin-order script
+(``flow/pin_order.py``) writes the list from the final database with the
+hand-off views of section 8, and the file beside this note is a copy of it.
+``make handoff-check`` compares the list with every signal pin of the final
+layout's DEF by edge, layer and centre, and fails on any difference, on a
+missing pin, or when the copy beside this note differs from the list. The
+final stage also writes the pin shapes of every port, supply pins included,
+with the hand-off views of section 8, and those shapes are the reference
+should the two differ.
 
 2.4 Layers
 ----------

@@ -39,6 +39,7 @@ CORNER_SPEF_FF         := fast
 
 HANDOFF_VIEWS          := $(HANDOFF)/salvia_pcl.gds $(HANDOFF)/salvia_pcl.lef \
                           $(HANDOFF)/salvia_pcl.v $(HANDOFF)/salvia_pcl_power.v $(HANDOFF)/salvia_pcl_pins.csv \
+                          $(HANDOFF)/salvia_pcl_pin_order.csv \
                           $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF)/salvia_pcl_$(c).lib $(HANDOFF)/salvia_pcl_$(c).spef) \
                           $(foreach m,$(HANDOFF_MODES),$(HANDOFF)/salvia_pcl_$(m).sdc)
 
@@ -51,8 +52,9 @@ handoff-check: $(HANDOFF)/check/passed
 # Files of the finish stage
 # -----------------------------------------------------------------------------
 
-# The final step writes the netlists, parasitics and pin table beside the
-# database.
+# The final step writes the DEF, netlists, parasitics and pin table beside
+# the database.
+$(HANDOFF_FROM)/6_final.def \
 $(HANDOFF_FROM)/final/salvia_pcl.v $(HANDOFF_FROM)/final/salvia_pcl_power.v $(HANDOFF_FROM)/final/salvia_pcl_pins.csv \
 $(HANDOFF_FROM)/final/salvia_pcl_slow.spef $(HANDOFF_FROM)/final/salvia_pcl_fast.spef: $(HANDOFF_FROM)/6_final.odb ;
 
@@ -71,6 +73,11 @@ $(HANDOFF)/salvia_pcl_power.v: $(HANDOFF_FROM)/final/salvia_pcl_power.v
 $(HANDOFF)/salvia_pcl_pins.csv: $(HANDOFF_FROM)/final/salvia_pcl_pins.csv
 	@mkdir -p $(dir $@)
 	cp $< $@
+
+# Pin order for the neighbouring blocks
+$(HANDOFF)/salvia_pcl_pin_order.csv: $(HANDOFF_FROM)/6_final.odb flow/pin_order.py
+	@mkdir -p $(HANDOFF_LOG)
+	$(OPENROAD_PY) flow/pin_order.py $< $@ 2>&1 | tee $(HANDOFF_LOG)/pin_order.log
 
 $(HANDOFF)/salvia_pcl_%.sdc: $(HANDOFF_FROM)/final/salvia_pcl_%.sdc
 	@mkdir -p $(dir $@)
@@ -102,7 +109,8 @@ $(HANDOFF)/salvia_pcl_%.lib: $(HANDOFF_FROM)/6_final.odb $(HANDOFF)/salvia_pcl_%
 # func's ports at every corner, the test modes at SS and FF. Then the
 # abstract and the three Liberty views around an empty top in OpenROAD.
 HANDOFF_CHECKS         := $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF)/check/flat_$(c).csv) \
-                          $(foreach m,mbist shift capture,$(foreach c,SS FF,$(HANDOFF)/check/mode_$(m)_$(c).txt))
+                          $(foreach m,mbist shift capture,$(foreach c,SS FF,$(HANDOFF)/check/mode_$(m)_$(c).txt)) \
+                          $(HANDOFF)/check/pin_order.passed
 
 $(HANDOFF)/check/flat_%.csv: $(HANDOFF)/salvia_pcl.v $(HANDOFF)/salvia_pcl_%.spef $(HANDOFF)/salvia_pcl_func.sdc \
                              flow/views.tcl
@@ -115,6 +123,17 @@ $(HANDOFF)/check/mode_%.txt: $(HANDOFF)/salvia_pcl.v $(filter %.spef %.sdc,$(HAN
 	HANDOFF_STEP=flat MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
 	    CORNER_LIBS="$(CORNER_LIBS_$(word 2,$(subst _, ,$*)))" \
 	    $(STA) flow/views.tcl > $(HANDOFF_LOG)/flat_$*.log 2>&1
+
+# The pin-order file against every signal pin of the final DEF, which the
+# check reads on its own rather than through the database, then the
+# committed copy against the file. The neighbours read the copy, so a stale
+# copy fails here.
+$(HANDOFF)/check/pin_order.passed: $(HANDOFF)/salvia_pcl_pin_order.csv $(HANDOFF_FROM)/6_final.def \
+                                   doc/salvia_pcl_pin_order.csv scripts/check_pin_order.py
+	@mkdir -p $(dir $@)
+	python3 scripts/check_pin_order.py $(HANDOFF_FROM)/6_final.def $< --copy doc/salvia_pcl_pin_order.csv \
+	    | tee $(HANDOFF)/check/pin_order.txt
+	touch $@
 
 # The report stays when a check fails; only the stamp is missing then.
 $(HANDOFF)/check/passed: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS)

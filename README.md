@@ -33,9 +33,10 @@ PASS with 29 checks passed. The flow, constraints, RTL, bench and sign-off
 configuration of fb6baff are those of 09d9296, where run 25 first made the
 release in four restarts, and run 26 repeated run 25's databases and
 figures exactly. Later commits change this README, `doc/` and `runs/`,
-which no stage reads, and the sign-off targets, which now judge the static
-IR drop at SS in func and mbist against the 3% limit. No stage that builds
-a database has changed, and no run has yet judged SS. Release 1.0 is commit
+which no stage reads, the sign-off targets, which now judge the static
+IR drop at SS in func and mbist against the 3% limit, and the hand-off
+views, which now include the pin-order file and its check. No stage that
+builds a database has changed, and no run has yet judged SS. Release 1.0 is commit
 b45ffb4 with run 22 as its run of record, and it stays buildable from that
 commit. The figures of the table below are run 26's.
 
@@ -126,7 +127,7 @@ changes.
 | `make signoff` | every stage to GDS (from nothing in a clean checkout, or the stages whose inputs changed), then `signoff run`, IR in func and mbist at SS and TT with the bumps centred and at the worst offset, and the project's own scripts |
 | `make release` | `signoff run --release` on the final database, after `make signoff` has recorded its figures |
 | `make handoff` | the hand-off views of section 8 of the integration notes, from the final database into `build/flow/handoff/` |
-| `make handoff-check` | reads the hand-off views as chip integration would, and fails on a missed port budget or on corner views out of order |
+| `make handoff-check` | reads the hand-off views as chip integration would, and fails on a missed port budget, on corner views out of order, or on a pin-order file that differs from the final layout's pins or from its copy in `doc/` |
 | `make ci` | the test command, which `.ci/run` calls after installing what it needs: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` and the own checks with their failing inputs |
 
 The project needs the machine's `signoff` command (the sign-off of record;
@@ -145,7 +146,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `tests/` | the generated test cases, the own checks' failing inputs and the equivalence proof of the surviving MBIST mutant |
 | `constraints/` | one SDC per mode (`func`, `mbist`, `shift`, `capture`) and the flow's SDC |
 | `flow/` | synthesis, floorplan, power grid, placement, scan, clock tree, routing and finishing scripts |
-| `scripts/` | the project's own checks: floorplan, scan, threshold voltage share, clock, post-route hold cells, scan shift, scan capture and reset simulations |
+| `scripts/` | the project's own checks: floorplan, scan, threshold voltage share, clock, post-route hold cells, pin order, scan shift, scan capture and reset simulations |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `runs/` | the runs table and a record of each run that decided something |
 
