@@ -167,7 +167,9 @@ first, serious ones before lesser ones, and those of the second reading last.
      - Lesser
      - The interface document states it.
      - ``+test=resets``
-   * - The corner for static IR drop was unstated.
+   * - Static IR drop was judged at the typical corner only, although the
+       requirements set its 3% at the slow corner, in ``func`` and in
+       ``mbist`` with every macro active.
      - Lesser
      - The slow corner, SS at 0.63 V and 100 C, where the drop is largest.
        Each rail's drop is taken as a share of that corner's supply, in
@@ -220,9 +222,9 @@ first, serious ones before lesser ones, and those of the second reading last.
      - Straps 2 um wide at 10.8 um on M8 and M9, and the bump array centred
        on the block. The integration notes state the condition on the
        chip's bump map.
-     - Signoff run, IR at TT in ``func`` and ``mbist`` with the bump array
-       centred, and again with each rail's lattice at its worst offset
-       found in run 13 (``make ir-offset``).
+     - Signoff run, IR at SS and TT in ``func`` and ``mbist`` with the bump
+       array centred, and again with each rail's lattice at its worst offset
+       found in run 13 (the ``ir-offset`` runs of ``make signoff``).
 
 3. Review of the SRAM clock plan
 ================================

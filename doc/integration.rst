@@ -564,6 +564,8 @@ Constraints     ``salvia_pcl_MODE.sdc``              The constraints of func, mb
                                                      capture, with the clock tree's reference
                                                      pins resolved
 Pins            ``salvia_pcl_pins.csv``              Every port's pin shapes, supply pins included
+Pin order       ``salvia_pcl_pin_order.csv``         Every signal pin's edge, layer and centre, in
+                                                     order along each edge (section 2.3)
 =============== ==================================== ==============================================
 
 ``make handoff-check`` reads the views as chip integration would. It
