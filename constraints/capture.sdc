@@ -42,10 +42,10 @@ source [file join $constraints test_interfaces.sdc]
 # clk: scan enable
 # -----------------------------------------------------------------------------
 
-# The tester changes scan_en at least one full tester period before the next
-# clk edge, so its paths get two cycles for setup, with the hold check kept at
-# the launching edge. The bench asserts the rule in every run
-# (scan_enable_settled_before_edge). With one cycle, the 5 ns input and 5 ns
-# output budgets leave nothing for the scan_out gates that scan_en drives.
+# The first clk edge after a change of scan_en comes at least 10 ns later
+# (interface document, section 11). Its input delay is the whole 10 ns
+# period, so its paths get two cycles for setup, which leaves them those 10 ns
+# from the change, and keep their hold check at the launching edge. The bench
+# asserts the rule in every run (scan_enable_settled_before_edge).
 set_multicycle_path 2 -setup -from [get_ports scan_en]
 set_multicycle_path 1 -hold  -from [get_ports scan_en]

@@ -42,11 +42,15 @@ set_input_delay  {*}$tester_clock -min 0    [get_ports {rst_n presetn}]
 
 set_input_delay  {*}$tester_clock -max 5000 [get_ports scan_in*]
 set_input_delay  {*}$tester_clock -min 0    [get_ports scan_in*]
-
-# scan_en changes between the last shift edge and the capture pulse and back,
-# with the tester's half-period budget like every other input. shift holds
-# it at 1 by case analysis, so only capture times it.
-set_input_delay  {*}$tester_clock -max 5000 [get_ports scan_en]
-set_input_delay  {*}$tester_clock -min 0    [get_ports scan_en]
 set_output_delay {*}$tester_clock -max 5000 [get_ports scan_out*]
 set_output_delay {*}$tester_clock -min 0    [get_ports scan_out*]
+
+# -----------------------------------------------------------------------------
+# Scan enable
+# -----------------------------------------------------------------------------
+
+# scan_en may change anywhere in the tester period after a clk edge, so its
+# budget is the whole 10 ns. shift holds it at 1 by case analysis, so only
+# capture times it.
+set_input_delay  {*}$tester_clock -max 10000 [get_ports scan_en]
+set_input_delay  {*}$tester_clock -min 0     [get_ports scan_en]

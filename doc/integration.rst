@@ -222,8 +222,8 @@ Ports                                                  Clock    Budget
 ``res_*``, ``apb_*`` outputs, ``scan_out``             ``clk``  output, stable 5 ns before the edge
 ``test_mode``                                          none     held at 1
 ``scan_en``                                            ``clk``  held at 1 in shift. In capture an
-                                                                input, 0 to 5 ns after the edge, with
-                                                                two cycles for setup (section 7)
+                                                                input, 0 to 10 ns after the edge,
+                                                                with two cycles for setup (section 7)
 ====================================================== ======== =====================================
 
 In every mode each input is driven by a ``BUFx4_ASAP7_75t_R`` and each
@@ -326,9 +326,10 @@ longest chain needs 251 shift cycles to load or unload. Capture takes
 ``scan_en`` to 0 for one ``clk`` pulse. ``scan_en`` switches only between
 shift and capture, and the first ``clk`` edge after a change comes at least
 10 ns later, as the interface document specifies in section 11. The
-capture constraints time its tree from a ``clk`` edge over two 10 ns cycles,
-and the flow over ten 1.0 ns cycles (section 7). ``scan_out[i]`` is the last flop of chain ``i``
-ANDed with ``scan_en``, so it reads 0 during capture.
+capture constraints give each path of its tree these 10 ns from the change,
+and the flow ten 1.0 ns cycles from a ``clk`` edge (section 7).
+``scan_out[i]`` is the last flop of chain ``i`` ANDed with ``scan_en``, so it
+reads 0 during capture.
 
 6.2 Scan chains
 ---------------
@@ -466,9 +467,9 @@ assertions are named by their labels in run 12. ``common.sdc`` and
      - Multicycle of 2 for setup from ``scan_en``, hold at the launching
        edge
      - ``clk``
-     - The tester changes ``scan_en`` at least one tester period before the
-       next edge. With one cycle the 5 ns input and output budgets would
-       leave nothing for the ``scan_out`` gates that ``scan_en`` drives.
+     - The first edge after a change of ``scan_en`` comes at least 10 ns
+       later. With an input budget of the whole 10 ns period, the second
+       edge leaves each path these 10 ns from the change.
      - ``scan_enable_settled_before_edge``
    * - ``flow.sdc``, flow only
      - Multicycle of 10 for setup from ``scan_en``, hold at the launching
