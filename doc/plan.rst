@@ -170,8 +170,12 @@ Mode        Clocks                           Case analysis
 func        ``clk`` 1.0 ns, ``pclk`` 10 ns   ``test_mode`` = 0, ``scan_en`` = 0, collar select = 0
 mbist       ``clk`` 1.0 ns, ``pclk`` 10 ns   ``test_mode`` = 0, ``scan_en`` = 0, collar select = 1
 shift       ``clk`` 10 ns                    ``test_mode`` = 1, ``scan_en`` = 1
-capture     ``clk`` 10 ns                    ``test_mode`` = 1, ``scan_en`` = 0
+capture     ``clk`` 10 ns                    ``test_mode`` = 1, ``scan_en`` left free and timed
 =========== ================================ ======================================================
+
+In capture ``scan_en`` has no case value, so that its tree to every scan
+flop and clock gate is timed. Its paths get the 10 ns from a change to the
+next ``clk`` edge that the interface document gives in section 11.
 
 The collar select is the register ``bist_select_q`` in each collar. Case
 analysis on the engine's own select register would stop at the collar
