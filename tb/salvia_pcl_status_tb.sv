@@ -1,33 +1,7 @@
 // =============================================================================
 // salvia_pcl_status_tb.sv
-// STATUS around resets: busy, tables_valid and the MBIST flags as APB reads
-// them when presetn or rst_n meets an initialization or an MBIST run
+// STATUS around presetn and rst_n
 // =============================================================================
-//
-// Written from doc/interface.rst, sections 3, 6, 8 and 10. The bench sees the
-// block only at its ports. Two runs:
-//
-//   +test=initialize_under_apb_reset
-//       10.2, presetn during initialization: the last slots of an Initialize
-//       are written while presetn is low, and tables_valid must be set.
-//
-//   +test=status_after_reset
-//       8.2, 10.2 and 6.1: every STATUS read in scenarios A to D is judged by
-//       two invariants,
-//         (a) a read with busy 0 and core_in_reset 0 shows tables_valid,
-//             mbist_done and mbist_pass as they stand after the command or
-//             the reset,
-//         (b) once busy has read 0 it does not read 1 again before the next
-//             COMMAND write,
-//       and by the scenario's own checks.
-//         A  MBIST start, presetn low 230 ns, released around the run's end
-//         B  Initialize aborted by rst_n 6 to 40 clk cycles after COMMAND
-//         C  Initialize and MBIST start, presetn low 80 ns, released 5 to 20
-//            clk cycles before or after the run's end
-//         D  idle: a transfer held by the APB reset, and the reset latencies
-//            of 10.2
-//
-// The run's last line is BENCH PASS or BENCH FAIL.
 
 module salvia_pcl_status_tb;
 
