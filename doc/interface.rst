@@ -353,8 +353,8 @@ The STATUS bits are defined as follows.
 Bit   Name              Meaning
 ===== ================= ================================================================
 0     busy              A command is in progress (section 8.2)
-1     tables_valid      An initialization has completed since the last APB reset, and
-                        no initialization or MBIST run has started since
+1     tables_valid      An initialization has completed since the last APB reset began,
+                        and no initialization or MBIST run has started since
 2     mbist_done        An MBIST run has completed since the last core reset
 3     mbist_pass        The last run found no failing macro (valid with mbist_done)
 4     core_in_reset     The core is in reset, as seen from the APB side
@@ -456,7 +456,8 @@ A command reaches the core at the third or fourth ``clk`` edge after the
 resolves. Initialize and MBIST start are acknowledged to the APB side when
 they start in the core. From then on busy follows the core's running flag,
 without a gap, until the run ends. Every STATUS read that starts 8 ``pclk``
-cycles or more after a command has ended in the core shows busy 0.
+cycles or more after a command has ended in the core shows busy 0, and once
+busy has read 0 it stays 0 until the next COMMAND write.
 
 After a clear counters command, the counters read 0 (or count events that
 came after the clear) from 1 us after busy falls.
