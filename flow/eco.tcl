@@ -544,7 +544,9 @@ if {$step eq "hold"} {
             puts "eco: [delay_test_legs $::env(ECO_HOLD_MARGIN)] buffers on test legs"
         }
     } elseif {$endpoints} {
-        repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 1
+        # func at FF asks for about 1,300 buffers, and the resizer stops with
+        # an error at its cap, which 1% of the instances put at 722 (run 28).
+        repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 3
         legalize
     }
     report_added_cells 5_3_eco_hold_${mode}_$corner
@@ -571,7 +573,7 @@ if {$step eq "retime"} {
         repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap \
             -skip_buffer_removal
         if {[llength [hold_paths 0]]} {
-            repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 1
+            repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 3
         }
         legalize
     }
