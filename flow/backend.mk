@@ -108,11 +108,14 @@ export DETAIL_ROUTE_ITERATIONS   := 64
 # Each repair session times one corner in one mode, as sign-off does. Its
 # parasitics are the routed database's before the ECO, and sign-off read the
 # SRAM address holds at FF 12 ps worse than the session did (run 17), so
-# hold is repaired with 20 ps to spare.
+# hold is repaired with 20 ps to spare. A wire buffer added by the setup
+# session drives a net that only the ECO route lays, and run 29's came out
+# 19% slower at SS than the session's estimate, six pins over the Liberty
+# slew, so slew and capacitance keep 20% to spare, as at the route stage.
 export ECO_SETUP_MODE            := func
 export ECO_HOLD_MODES            := func mbist capture shift
 export ECO_RETIME_MODES          := func mbist
-export ECO_SLEW_MARGIN           := 5
+export ECO_SLEW_MARGIN           := 20
 export ECO_HOLD_CORNERS          := slow fast
 export ECO_SETUP_MARGIN          := 25
 export ECO_HOLD_MARGIN           := 20

@@ -88,6 +88,28 @@ if {$step eq "swap"} {
         repair_timing -setup -setup_margin $::env(SWAP_SETUP_MARGIN) -sequence vt_swap -skip_buffer_removal
     }
 
+    # The ECO route can lengthen a net past what its driver was sized for,
+    # and run 29 left a BUFx2 driving 120 um with six pins over the 320 ps
+    # of Liberty at SS. Each such driver takes the SLVT master of its
+    # footprint, which keeps its pins and wires.
+    with_output_to_variable slew_report {report_check_types -max_slew -violators}
+    set drivers {}
+    foreach {line pin} [regexp -all -inline -line {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $slew_report] {
+        foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction==output"] {
+            dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+        }
+    }
+    puts "vt_swap: $mode at $corner, [dict size $drivers] drivers of nets over the slew limit"
+    foreach name [dict keys $drivers] {
+        set master [get_property [get_cells $name] ref_name]
+        set faster "[footprint $master]_ASAP7_75t_SL"
+        if {$master ne $faster && [llength [get_lib_cells -quiet */$faster]]} {
+            replace_cell [get_cells $name] $faster
+        }
+    }
+    with_output_to_variable slew_report {report_check_types -max_slew -violators}
+    puts "vt_swap: $mode at $corner, [llength [regexp -all -inline -line {\(VIOLATED\)} $slew_report]] pins over the slew limit after the swaps"
+
     set swaps {}
     dict for {name master} [masters] {
         if {![dict exists $before $name]} {
