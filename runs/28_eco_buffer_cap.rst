@@ -57,8 +57,8 @@ Hold, capture legs at FF            not run              25 buffers
 Retiming, func setup at SS          not run              -4.3 to +25.3 ps
 =================================== ==================== ====================
 
-Run 29 then made release 1.2 from an empty build folder at a commit with
-the new cap.
+Run 29 then ran from an empty build folder at a commit with the new cap,
+and its func session at FF added the same 1,207 buffers.
 
 4. Not checked
 ==============

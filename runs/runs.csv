@@ -28,3 +28,8 @@ synth,,,,,,5871.0,022e12a
 4_cts,5.3,0.0,-34.4,,,6971.9,fb6baff
 5_1_global_route,1.6,0.0,-35.9,0,,,fb6baff
 5_eco,16.8,,8.8,0,0,7111.9,fb6baff
+4_cts,-1.1,-1.2,-57.3,,,,8271ff6
+5_1_global_route,-0.5,-0.5,-80.4,0,,,8271ff6
+4_cts,-1.1,-1.2,-57.3,,,,563a93d
+5_1_global_route,-0.5,-0.5,-80.4,0,,,563a93d
+5_eco,20.7,,17.7,0,0,7117.5,563a93d
