@@ -251,8 +251,10 @@ the analysis, because the bank array draws about twice the block's mean
 power density.
 
 The static drop of run 25 is given in the next table for each rail against
-the specification's 3%, with the workload's power in each mode. The SS rows
-are recorded only.
+the specification's 3%, with the workload's power in each mode. ``make
+signoff`` judges the drop at SS as well, in ``func`` and in ``mbist``, and
+in run 29 the worst rail at SS read 2.62% at the worst offset in ``func``
+and 2.60% in ``mbist``.
 
 ============ ====== ============ ============= ============= ============= =============
 Mode         Corner Power        VDD, centred  VSS, centred  VDD, offset   VSS, offset

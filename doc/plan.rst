@@ -710,5 +710,13 @@ Release 1.1 is commit fb6baff. It adds the spare cells of section 5.5 and
 the scan capture simulation of section 9. Its run of record, run 26, made
 it from an empty build folder and passed sign-off, and ``signoff run
 --release`` then passed on the same final database. Run 26 repeated run
-25, made at 09d9296 with the same flow and design files, in every figure. The advance at FF is still open there, at 6.2 ps at bank 1
-in ``func``.
+25, made at 09d9296 with the same flow and design files, in every figure.
+The advance at FF is still open there, at 6.2 ps at bank 1 in ``func``.
+
+Release 1.2 is not yet made. The commits after release 1.1 carry the RTL
+change of section 11, time ``scan_en`` in capture over the interface's
+10 ns (section 4.3), judge the static IR drop at SS in ``func`` and
+``mbist``, and write and check the pin-order file from the final database.
+Their candidate run, run 29, failed sign-off on slew at SS at six pins of
+two nets that the post-route ECO had buffered, and the ECO's slew margin
+was raised after it. The advance at FF read 16.0 ps at bank 4 in that run.
