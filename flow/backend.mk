@@ -108,14 +108,15 @@ export DETAIL_ROUTE_ITERATIONS   := 64
 # Each repair session times one corner in one mode, as sign-off does. Its
 # parasitics are the routed database's before the ECO, and sign-off read the
 # SRAM address holds at FF 12 ps worse than the session did (run 17), so
-# hold is repaired with 20 ps to spare. A wire buffer added by the setup
-# session drives a net that only the ECO route lays, and run 29's came out
-# 19% slower at SS than the session's estimate, six pins over the Liberty
-# slew, so slew and capacitance keep 20% to spare, as at the route stage.
+# hold is repaired with 20 ps to spare. Slew and capacitance keep 20% to
+# spare, as at the route stage. A net that the setup session makes or edits
+# has no parasitics there, so it is cut to at most 80 um from its driver; a
+# new net spanning 141 um read 362 ps at SS once routed (run 29).
 export ECO_SETUP_MODE            := func
 export ECO_HOLD_MODES            := func mbist capture shift
 export ECO_RETIME_MODES          := func mbist
 export ECO_SLEW_MARGIN           := 20
+export ECO_MAX_WIRE_LENGTH       := 80
 export ECO_HOLD_CORNERS          := slow fast
 export ECO_SETUP_MARGIN          := 25
 export ECO_HOLD_MARGIN           := 20
@@ -151,7 +152,7 @@ CTS_SETTINGS    = $(TREE_SETTINGS) $(CLOCK_VT) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER
 ROUTE_SETTINGS  = $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTE_ADJUSTMENTS) $(ROUTE_SLEW_MARGIN) $(ROUTE_CAP_MARGIN) \
                   $(CONGESTION_ITERATIONS) \
                   $(FILL_CELLS) $(DETAIL_ROUTE_ITERATIONS)
-ECO_SETTINGS    = $(ECO_SETUP_MODE) $(ECO_HOLD_MODES) $(ECO_HOLD_CORNERS) $(ECO_SLEW_MARGIN) $(ECO_SETUP_MARGIN) \
+ECO_SETTINGS    = $(ECO_SETUP_MODE) $(ECO_HOLD_MODES) $(ECO_HOLD_CORNERS) $(ECO_SLEW_MARGIN) $(ECO_MAX_WIRE_LENGTH) $(ECO_SETUP_MARGIN) \
                   $(ECO_HOLD_MARGIN) $(ECO_INPUT_BUFFER) $(ECO_OUTPUT_BUFFER) \
                   $(ECO_RETIME_MODES) $(ECO_TEST_MODES) $(ECO_HOLD_BUFFER) $(ECO_LEG_BUFFERS) $(ECO_ROUTE_ATTEMPTS) \
                   $(PLACE_DONT_USE) $(ROUTE_SETTINGS)

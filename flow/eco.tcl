@@ -491,6 +491,35 @@ proc check_guides {} {
     }
 }
 
+# Nets made or edited in a session have no parasitics, since the source is
+# the routed extraction, so the resizer passes any new wire however long.
+# Each such net is cut to the length limit while every other net is held.
+proc limit_edited_wires {} {
+    global nets_before
+    set held {}
+    set edited 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set name [$net getName]
+        if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [net_pins $net]} {
+            if {![$net isDoNotTouch]} {
+                $net setDoNotTouch 1
+                lappend held $net
+            }
+        } else {
+            incr edited
+        }
+    }
+    puts "eco: $edited edited nets, limit $::env(ECO_MAX_WIRE_LENGTH) um"
+    repair_design -max_wire_length $::env(ECO_MAX_WIRE_LENGTH) \
+        -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+    foreach net $held {
+        $net setDoNotTouch 0
+    }
+}
+
 proc finish_session {stage} {
     lassign [destroy_edited_wires] cells nets
     puts "eco: $stage changed $cells cells and removed the wires of $nets nets"
@@ -509,6 +538,7 @@ if {$step eq "setup"} {
     snapshot
 
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+    limit_edited_wires
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 
     # The port buffers are OpenDB edits, which the incremental global route
@@ -517,6 +547,7 @@ if {$step eq "setup"} {
     legalize {
         buffer_bare_ports
         repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+        limit_edited_wires
     }
     report_added_cells 5_3_eco_setup
     finish_session 5_3_eco_setup
