@@ -15,10 +15,8 @@ floorplan and clocking in the Salvia-PCL specification.
 
 This datasheet gives what chip integration needs to place, connect, time,
 feed and test the block. The clock, power and hand-off view figures come
-from run 25, which passed sign-off on a layout with spare cells at commit
-09d9296. Run 26, the run of record of release 1.1, repeated them exactly
-from an empty build folder at commit fb6baff, whose flow and design files
-equal those of 09d9296.
+from run 31, the run of record of release 1.2, which passed sign-off from
+an empty build folder at commit 7a6ec66.
 The pin and scan chain figures come from run 11 (commit 9edb149), and the
 method of reading the views from run 14.
 
@@ -153,7 +151,7 @@ so every chain shifts and captures on ``clk``.
 The block is timed with 30 ps of setup and 10 ps of hold uncertainty on
 both clocks in every mode, and with 5% on-chip variation on cells and wires
 and 10% on the SRAM macros. The mean insertion delay of ``clk`` at the slow
-corner was 331.9 ps in run 25, with 54.2 ps from the earliest to the latest
+corner was 346.1 ps in run 31, with 39.4 ps from the earliest to the latest
 register, as measured by the project's clock script.
 
 3.2 Resets
@@ -250,18 +248,17 @@ worst offsets along with the centred array. A sparser bump map must repeat
 the analysis, because the bank array draws about twice the block's mean
 power density.
 
-The static drop of run 25 is given in the next table for each rail against
-the specification's 3%, with the workload's power in each mode. ``make
-signoff`` judges the drop at SS as well, in ``func`` and in ``mbist``, and
-in run 29 the worst rail at SS read 2.62% at the worst offset in ``func``
-and 2.60% in ``mbist``.
+The static drop of run 31 is given in the next table for each rail
+against the specification's 3%, with the power of each mode's run. ``make
+signoff`` fails on a rail over 3% in any of these eight analyses.
 
 ============ ====== ============ ============= ============= ============= =============
 Mode         Corner Power        VDD, centred  VSS, centred  VDD, offset   VSS, offset
 ============ ====== ============ ============= ============= ============= =============
-``func``     TT     121.8 mW     1.50%         1.02%         2.14%         1.44%
-``mbist``    TT     119.3 mW     1.48%         0.94%         2.13%         1.39%
-``func``     SS     117.8 mW     1.74%         1.16%         2.61%         1.66%
+``func``     SS     117.8 mW     1.77%         1.16%         2.62%         1.66%
+``mbist``    SS     115.8 mW     1.73%         1.15%         2.60%         1.61%
+``func``     TT     121.9 mW     1.52%         0.99%         2.15%         1.44%
+``mbist``    TT     119.3 mW     1.47%         0.94%         2.14%         1.38%
 ============ ====== ============ ============= ============= ============= =============
 
 Each SRAM macro is counted at the higher of its specification
@@ -545,7 +542,7 @@ that the shift and capture paths get hold repair with the functional ones.
 ``build/flow/handoff/``, and builds every stage first where needed. Each
 Liberty view is written in an OpenROAD session of its own, from the
 ``func`` constraints with propagated clocks and without the ports' driving
-cell. The views, made by run 25 from its final database, are listed in the
+cell. The views, made by run 31 from its final database, are listed in the
 next table.
 
 =============== ==================================== ==============================================
@@ -581,8 +578,8 @@ it, which is how a view written with several corners loaded shows.
 
 The Liberty views carry no on-chip variation, since the model writer sets
 the block's derates aside, and each output has one clock-to-output arc,
-taken from the late path, which also serves hold. In run 25 they read 14
-to 51 ps better at the ports than the flat netlist with its SPEF and SDC. A
+taken from the late path, which also serves hold. In run 31 they read 15
+to 53 ps better at the ports than the flat netlist with its SPEF and SDC. A
 chip that times the block by its views adds its own derate to the block's
 arcs. It also times them with propagated clocks, because with ideal clocks
 OpenSTA takes the views' clock tree paths out of every arc, and with several
@@ -590,14 +587,15 @@ corners loaded it takes those paths from the first view read. The views
 have no arcs for the test ports, which the ``func`` constraints hold, and
 the scan chain order of section 6.2 is not among them.
 
-Run 25 ran ``make handoff`` and ``make handoff-check`` as part of ``make
+Run 31 ran ``make handoff`` and ``make handoff-check`` as part of ``make
 signoff``, and the check passed with no failure. Its layout passed DRC and
 LVS at sign-off, and the check compares only the GDS's top cell and size
 with the abstract.
 
-From commit ba58ae5 on, the layout carries 49 groups of spare cells for a
-metal-only change, 392 cells in all, which the specification's section 5.5
-lists. Their instance names begin with ``spare_``. Their inputs are tied low
-and their outputs are open, so the netlist and Liberty views time nothing
-through them, and the spare registers are on no clock and no scan chain.
-Run 22's views predate them, and run 25's views are the first with them.
+From commit ba58ae5 on, the layout carries groups of spare cells for a
+metal-only change, which the specification's section 5.5 lists, 47 groups
+with 376 cells in all in run 31. Their instance names begin with
+``spare_``. Their inputs are tied low and their outputs are open, so the
+netlist and Liberty views time nothing through them, and the spare
+registers are on no clock and no scan chain. Run 22's views predate them,
+and run 25's views are the first with them.

@@ -713,10 +713,14 @@ it from an empty build folder and passed sign-off, and ``signoff run
 25, made at 09d9296 with the same flow and design files, in every figure.
 The advance at FF is still open there, at 6.2 ps at bank 1 in ``func``.
 
-Release 1.2 is not yet made. The commits after release 1.1 carry the RTL
-change of section 11, time ``scan_en`` in capture over the interface's
-10 ns (section 4.3), judge the static IR drop at SS in ``func`` and
-``mbist``, and write and check the pin-order file from the final database.
-Their candidate run, run 29, failed sign-off on slew at SS at six pins of
-two nets that the post-route ECO had buffered, and the ECO's slew margin
-was raised after it. The advance at FF read 16.0 ps at bank 4 in that run.
+Release 1.2 is the commit that adds run 31's record, with the flow,
+design and constraint files of commit 7a6ec66. It carries the RTL change
+of section 11, times ``scan_en`` in capture over the interface's 10 ns
+(section 4.3), judges the static IR drop at SS in ``func`` and ``mbist``,
+and writes and checks the pin-order file from the final database. Its run
+of record, run 31, made it from an empty build folder at commit 7a6ec66
+and passed sign-off, and ``signoff run --release`` then passed on the same
+final database. The candidate before it, run 29, had failed on slew at SS
+at six pins of two nets that the post-route ECO made, and the ECO now cuts
+each net that its setup session makes or edits to 80 um. The advance at FF
+is still open in release 1.2, at 15.6 ps at bank 4 in ``func``.

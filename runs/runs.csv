@@ -33,3 +33,6 @@ synth,,,,,,5871.0,022e12a
 4_cts,-1.1,-1.2,-57.3,,,,563a93d
 5_1_global_route,-0.5,-0.5,-80.4,0,,,563a93d
 5_eco,20.7,,17.7,0,0,7117.5,563a93d
+4_cts,-1.1,-1.2,-57.3,,,,7a6ec66
+5_1_global_route,-0.5,-0.5,-80.4,0,,,7a6ec66
+5_eco,7.8,,16.4,0,0,7128.0,7a6ec66

@@ -7,17 +7,17 @@ salvia_pcl,bench_mbist_window_end_ns,24755
 salvia_pcl,bench_mbist_window_start_ns,22755
 salvia_pcl,bench_workload_end_ns,106865
 salvia_pcl,bench_workload_start_ns,103956
-salvia_pcl,cell_area_um2,7117.52
+salvia_pcl,cell_area_um2,7128.02
 salvia_pcl,core_area_um2,80443.2
 salvia_pcl,die_area_um2,82963.1
 salvia_pcl,excepted_endpoints,10426
 salvia_pcl,exceptions,19
-salvia_pcl,hold_slack_ns,0.017726
+salvia_pcl,hold_slack_ns,0.016417
 salvia_pcl,max_delays_ns,1
 salvia_pcl,multicycles,3
 salvia_pcl,period_ns,1
-salvia_pcl,power_mw,121.85
-salvia_pcl,setup_slack_ns,0.020742
+salvia_pcl,power_mw,121.856
+salvia_pcl,setup_slack_ns,0.007779
 salvia_pcl,synth_cells,53178
 salvia_pcl,timed_endpoints,54455
-salvia_pcl,wire_length_um,868851
+salvia_pcl,wire_length_um,868824

@@ -10,8 +10,8 @@ memory BIST, 16 scan chains, and tables loaded and tested over APB.
 
 ![Layout of salvia_pcl](runs/salvia_pcl_layout.png)
 
-The picture shows the placement of run 29 (commit 563a93d)
-after its ECO and before fill, drawn by the flow's picture script at 3 pixels
+The picture shows the placement of run 31 (commit 7a6ec66) after its ECO
+and before fill, drawn by the flow's picture script at 3 pixels
 per um. Macros are slate blue with their pin edge in orange, and standard
 cells are shaded by density in 2 um bins, from pale where rows are sparse to
 dark red where they are full. The four 2048x39 tables stand in the south-west,
@@ -24,83 +24,83 @@ APB, test, clocks and resets on the south.
 
 ## 1. Status
 
-Release 1.1 is the current release, commit fb6baff with run 26 as its run
-of record (section 5). The commits after it change the RTL for the first
-time since the freeze (commit dcd3c0b, plan section 11) and the flow, for
-a release 1.2 that is not yet made. An initialization that ends while
-presetn is low now leaves tables_valid at 1, and after either reset a
-STATUS read with busy 0 shows tables_valid, mbist_done and mbist_pass as
-they stand after the command or the reset, and busy no longer rises again
-without a new command. A second bench, `salvia_pcl_status_tb`, checks both
-and fails on release 1.1's RTL. The capture mode times `scan_en` over the
+Release 1.2 is the current release, the commit that adds run 31's record,
+with run 31 as its run of record (section 5). It carries the first RTL
+change since the freeze (commit dcd3c0b, plan section 11). An
+initialization that ends while presetn is low leaves tables_valid at 1,
+and after either reset a STATUS
+read with busy 0 shows tables_valid, mbist_done and mbist_pass as they
+stand after the command or the reset, and busy does not rise again without
+a new command. A second bench, `salvia_pcl_status_tb`, checks both and
+fails on release 1.1's RTL. The capture mode times `scan_en` over the
 10 ns that the interface gives, `make signoff` judges the static IR drop at
 SS in func and mbist with the bumps centred and at the worst offset, and
 the pin-order file is written from the final database and checked against
 it by `make handoff-check`.
 
-Run 29 (`runs/29_run_of_record.rst`), `make signoff` from an empty build
-folder at commit 563a93d, ended SIGNOFF FAIL. Sign-off's electrical check
-found six pins over the Liberty slew limit at SS, worst 362.5 ps against
-320 ps, on two nets that the ECO's setup session had buffered with BUFx2
-wire buffers and the ECO route then laid about 120 um long. Every other
-sign-off check passed. Commit 3e04a81 raises the ECO's slew margin from 5%
-to 20% and lets the swap stage give an SLVT master to the driver of any
-net still over the limit, but no run has yet taken it through the ECO
-route, so the slew miss is open and release 1.2 is not made. The figures
-of the table below are run 29's, on the design and flow of 563a93d.
+Run 31 (`runs/31_run_of_record.rst`), `make signoff` from an empty build
+folder at commit 7a6ec66, ended SIGNOFF PASS with 28 checks passed, and
+`make release` then passed on its final database. Run 29 had failed
+sign-off on slew at SS, six pins over the Liberty limit on two nets that
+the ECO's setup session made. The session's parasitics are the routed
+extraction, where a new net has none, so it now cuts every net that it
+makes or edits to 80 um from its driver. In run 31 the worst slew at SS
+was 287.0 ps against 320 ps.
 
-The SRAM clock advance at FF also stays open, 16.0 ps at bank 4 in `func`
-against the plan's 30 ps (14.8 to 27.9 ps over the four modes). It stands
+The SRAM clock advance at FF stays open, 15.6 ps at bank 4 in `func`
+against the plan's 30 ps (14.4 to 27.1 ps over the four modes). It stands
 in `signoff/pending` (section 4), and the sign-off command does not
-measure it. The block is therefore not signed off as a whole.
+measure it, so `make signoff` ends with exit status 2 on the own clock
+check although sign-off passed. The block is therefore not signed off as a
+whole.
 
 The table below gives each target of the specification with the measured
 figure, the run that produced it and the commit of that run.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Lookups per microsecond | 1000 | 1000 | run 29, bench `+test=workload` | 563a93d |
-| Latency, input valid to result | at most 11 cycles | 10 | run 29, bench `+test=workload` | 563a93d |
-| MBIST run time | at most 25,000 cycles | 20,488 (20,720 from COMMAND to idle) | run 29, bench `+test=mbist` | 563a93d |
-| MBIST on all 22 macros | every pass flag | pass, one stuck bit per macro type fails exactly its macro | run 29, bench and gate-level `+test=mbist` | 563a93d |
-| STATUS around the resets | interface 6.1, 8.2, 10.2 | pass, 2 runs, 8 and 33 reset points and the idle cases; both fail on release 1.1's RTL | run 29, status bench | 563a93d |
-| Line and branch coverage | 90% | 99.8% and 99.7% | run 29 | 563a93d |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | run 29 | 563a93d |
-| Utilization | 56% at freeze | 55.9% at freeze, 57.9% routed | floorplan, run 29 | b1759a3, 563a93d |
-| Scan chains | 16, at most 700, within 2% | 16 of 250 or 251, 0.4% apart | run 29 | 563a93d |
-| Setup WNS at SS, func and mbist | 0 ps | +20.7 ps (estimate) | run 29 | 563a93d |
-| Hold WNS, every mode at SS, TT and FF | 0 ps | +17.7 ps at FF (estimate) | run 29 | 563a93d |
-| Slew, capacitance, port buffers | Liberty's and the SDC's | fail, 6 pins over the slew limit at SS, worst 362.5 ps against 320 ps (open) | run 29 | 563a93d |
-| Clock-pin slew at TT | 60 ps | 27.8 ps | run 29 | 563a93d |
-| Router faults, DRC and LVS | none | 0, 0, pass | run 29 | 563a93d |
-| Gate-level simulation, equivalence, crossings | every run and point | pass | run 29 | 563a93d |
-| Static IR drop, func and mbist, SS, bumps centred | 3% per rail | VDD 1.77% and 1.73%, VSS 1.16% and 1.15% (estimate) | run 29 | 563a93d |
-| Static IR drop, func and mbist, SS, worst bump offset | 3% per rail | VDD 2.62% and 2.60%, VSS 1.66% and 1.61% (estimate) | run 29 | 563a93d |
-| Static IR drop, func and mbist, TT, bumps centred | 3% per rail | VDD 1.52% and 1.48%, VSS 1.00% and 0.94% (estimate) | run 29 | 563a93d |
-| Static IR drop, func and mbist, TT, worst bump offset | 3% per rail | VDD 2.15% and 2.14%, VSS 1.44% and 1.38% (estimate) | run 29 | 563a93d |
-| Power, workload | 120 to 150 mW expected | 121.9 mW (estimate) | run 29 | 563a93d |
-| Scan shift through every chain, final netlist | 16 chains | pass, 4,008 flops | run 29 | 563a93d |
-| Scan capture through every macro bypass, final netlist | 22 macros | pass, 4,384 of 4,384 bank and 444 of 491 table input bits seen | run 29 | 563a93d |
-| Four-state reset simulation | no unknown control output | pass, 2,000 samples | run 29 | 563a93d |
-| SLVT share | at most 25% of cells | 0.1% | run 29 | 563a93d |
-| Spare cells | every logic region | 47 groups, 376 cells, 43.2 um2, nearest 8.3 to 58.1 um | run 29 | 563a93d |
-| Clock skew and insertion at SS | plan's 60 and 350 ps | 39.6 ps, 346.8 ps | run 29 | 563a93d |
-| SRAM clock advance, SS and FF | plan's 30 to 175 ps | SS 67.9 to 156.2 ps; FF 16.0 ps at bank 4 (open) | run 29 | 563a93d |
+| Lookups per microsecond | 1000 | 1000 | run 31, bench `+test=workload` | 7a6ec66 |
+| Latency, input valid to result | at most 11 cycles | 10 | run 31, bench `+test=workload` | 7a6ec66 |
+| MBIST run time | at most 25,000 cycles | 20,488 (20,720 from COMMAND to idle) | run 31, bench `+test=mbist` | 7a6ec66 |
+| MBIST on all 22 macros | every pass flag | pass, one stuck bit per macro type fails exactly its macro | run 31, bench and gate-level `+test=mbist` | 7a6ec66 |
+| STATUS around the resets | interface 6.1, 8.2, 10.2 | pass, 2 runs, 8 and 33 reset points and the idle cases; both fail on release 1.1's RTL | run 31, status bench | 7a6ec66 |
+| Line and branch coverage | 90% | 99.8% and 99.7% (99.5% and 99.4% by the design's own bench alone) | run 31 | 7a6ec66 |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | run 31 | 7a6ec66 |
+| Utilization | 56% at freeze | 55.9% at freeze, 57.9% routed | floorplan, run 31 | b1759a3, 7a6ec66 |
+| Scan chains | 16, at most 700, within 2% | 16 of 250 or 251, 0.4% apart | run 31 | 7a6ec66 |
+| Setup WNS at SS, func and mbist | 0 ps | +7.8 ps and +24.6 ps (estimate) | run 31 | 7a6ec66 |
+| Hold WNS, every mode at SS, TT and FF | 0 ps | +16.4 ps at FF (estimate) | run 31 | 7a6ec66 |
+| Slew, capacitance, port buffers | Liberty's and the SDC's | pass, worst slew 287.0 ps at SS against 320 ps | run 31 | 7a6ec66 |
+| Clock-pin slew at TT | 60 ps | 27.7 ps | run 31 | 7a6ec66 |
+| Router faults, DRC and LVS | none | 0, 0, pass | run 31 | 7a6ec66 |
+| Gate-level simulation, equivalence, crossings | every run and point | pass | run 31 | 7a6ec66 |
+| Static IR drop, func and mbist, SS, bumps centred | 3% per rail | VDD 1.77% and 1.73%, VSS 1.16% and 1.15% (estimate) | run 31 | 7a6ec66 |
+| Static IR drop, func and mbist, SS, worst bump offset | 3% per rail | VDD 2.62% and 2.60%, VSS 1.66% and 1.61% (estimate) | run 31 | 7a6ec66 |
+| Static IR drop, func and mbist, TT, bumps centred | 3% per rail | VDD 1.52% and 1.47%, VSS 0.99% and 0.94% (estimate) | run 31 | 7a6ec66 |
+| Static IR drop, func and mbist, TT, worst bump offset | 3% per rail | VDD 2.15% and 2.14%, VSS 1.44% and 1.38% (estimate) | run 31 | 7a6ec66 |
+| Power, workload | 120 to 150 mW expected | 121.9 mW (estimate) | run 31 | 7a6ec66 |
+| Scan shift through every chain, final netlist | 16 chains | pass, 4,008 flops | run 31 | 7a6ec66 |
+| Scan capture through every macro bypass, final netlist | 22 macros | pass, 4,384 of 4,384 bank and 444 of 491 table input bits seen | run 31 | 7a6ec66 |
+| Four-state reset simulation | no unknown control output | pass, 2,000 samples | run 31 | 7a6ec66 |
+| SLVT share | at most 25% of cells | 0.1% | run 31 | 7a6ec66 |
+| Spare cells | every logic region | 47 groups, 376 cells, 43.2 um2, nearest 8.3 to 58.1 um | run 31 | 7a6ec66 |
+| Clock skew and insertion at SS | plan's 60 and 350 ps | 39.4 ps, 346.1 ps | run 31 | 7a6ec66 |
+| SRAM clock advance, SS and FF | plan's 30 to 175 ps | SS 66.4 to 156.0 ps; FF 15.6 ps at bank 4 in `func`, 14.4 to 27.1 ps over the modes (open) | run 31 | 7a6ec66 |
 
 The setup and hold figures are estimates, because the SRAM macros have a
 typical Liberty only and are timed with it derated by 10%. Both include the
-macro pins. In run 29 the worst setup path at SS ran between registers,
-from bank 5's `candidate_priority[0]` to the reduction's
-`group_action[26]`, and in run 25 it ran from the write buffer to bank 9's
-write data pin `wd_in[136]`, a setup check at the macro. The hold of the
-macro input pins at FF rests on the ECO's hold cells (section 5).
+macro pins. In run 31 the worst setup path at SS ran from the write buffer
+to bank 3's write data pin `wd_in[45]`, a setup check at the macro, and in
+run 29 it ran between registers, from bank 5's `candidate_priority[0]` to
+the reduction's `group_action[26]`. The hold of the macro input pins at FF
+rests on the ECO's hold cells (section 5).
 
-The records of runs 12 to 29 in `runs/` give the bench changes, the IR at
+The records of runs 12 to 31 in `runs/` give the bench changes, the IR at
 the worst bump offset, the hand-off views, the mutant proof, the clock tree
 trials, the wide rule, the spine taps and the inverter repeaters for the
-SRAM branch, the ECO's buffer cap (run 28) and the runs of record. The ECO
-of run 29 added 1,207 hold buffers in func at FF, with a cap of 3% of the
-instances.
+SRAM branch, the ECO's buffer cap (run 28), the slew of the ECO's new nets
+(run 31) and the runs of record. The ECO of run 31 added 1,207 hold
+buffers in func at FF, with a cap of 3% of the instances.
 
 ## 2. Building
 
@@ -168,8 +168,8 @@ reasoning, and are not yet closed.
   the ten loads shifted through the chains.
 - The SRAM clock branch reaches the far banks, about 300 um from the `clk`
   port and from the write buffer, only 5.8 ps ahead of their registers at FF
-  in runs 18 and 22, 6.2 ps in runs 25 and 26, and 16.0 ps at bank 4 in run
-  29. Six attempts missed the plan's 30 ps: LVT chains and
+  in runs 18 and 22, 6.2 ps in runs 25 and 26, 16.0 ps at bank 4 in run
+  29 and 15.6 ps there in run 31. Six attempts missed the plan's 30 ps: LVT chains and
   chains from the register trunk (run 16), SLVT chains with padding (runs 16
   to 18), the wide routing rule (runs 19 to 21, 28.8 ps routed but failing
   sign-off's routing spacing, off by default) and the branch taken off the
@@ -179,15 +179,21 @@ reasoning, and are not yet closed.
   were not built (run 27). The advance is measured against the mean of all
   registers around a macro, which bounds neither the earliest launch nor the
   latest capture register (design review, section 3).
-- Run 29 failed sign-off on slew at SS, six pins of two nets that the
-  ECO's setup session buffered on estimated wires with a 5% margin. The
-  margin is now 20% and the swap stage gives an SLVT driver to a net still
-  over the limit (commit 3e04a81), but no run has taken either through the
-  ECO route. The swap alone left 2 of the 6 pins over on run 29's route.
-- The scan capture simulation of run 29 saw 444 of the 491 table input
-  bits, against 488 in run 26, with 36 inputs of the four 2048x39 tables
-  unseen under the same loads. It passes, because its bar is on the
-  mismatches, and the cause was not examined.
+- The ECO's repair sessions take their parasitics from the routed
+  extraction, so a net that they make has none until the ECO route. The
+  setup session cuts each such net to 80 um, which closed run 29's slew
+  miss (run 31), but the hold and retiming sessions' nets are judged on the
+  same missing parasitics, and only sign-off's extraction reads their slew.
+- The scan capture simulation leaves the lookup address registers of a
+  table unseen whenever its random base sets the slot flag in front of
+  that table (`slot_valid_1` for the stage-one tables, `slot_valid_3` for
+  the port tables), because the table then takes the slot's address. With
+  the flop order of runs 29 and 31 the default seed sets both, and 444 of
+  the 491 table input bits are seen (488 in run 26, whose draw was not read
+  back). Seeds 12 and 13 on run 29's netlist, run by hand, saw the
+  stage-one table addresses only where `slot_valid_1` was 0. The
+  simulation passes, since its bar is on the mismatches, and no base yet
+  holds the slot flags at 0.
 - The spare cells have not been used by a metal-only change, so no ECO has
   yet shown that one can be wired in metal alone.
 - Interface section 8.2 bounds the fall of busy at 8 `pclk` cycles after a
@@ -207,11 +213,12 @@ reasoning, and are not yet closed.
   72 nm, and its own check finds nothing there (run 21).
 - The ECO's incremental detailed route visits the whole die in its first
   iterations, so each attempt costs about 30 minutes however small the
-  change is. Its first attempt stops at DRT-1231 in iteration 2 on this
-  layout, and only the second, in a new session, routes clean (runs 25
-  and 26). A
-  second `detailed_route` in the same session stalled at 276 markers (run
-  24), and the cause inside the router was not examined.
+  change is. On this layout the first two attempts stop at DRT-1231 on the
+  SI pins of `u_control.u_apb.mirror_q[18]` and `u_lookup.trail_9[22]`,
+  nets that the ECO did not touch, and only the third, in a new session,
+  routes clean (runs 29 and 31). A second `detailed_route` in the same
+  session stalled at 276 markers (run 24), and the cause inside the router
+  was not examined.
 - The ECO's repair sessions judge setup on the parasitics of the database
   before their edits. After the reroute, func setup at SS read 27.7 ps
   below the retiming session's figure (run 25), and the swap stage makes up
@@ -227,32 +234,34 @@ reasoning, and are not yet closed.
 
 ## 5. Release
 
-Release 1.1 is the current release, and release 1.0 stays buildable from
-its commit. Both are described in the next table. Release 1.2 is not yet
-made, because its candidate run, run 29, failed sign-off on slew (section
-1).
+Release 1.2 is the current release, and releases 1.1 and 1.0 stay
+buildable from their commits. The three are described in the next table.
 
-| Item | Release 1.1 | Release 1.0 |
-|---|---|---|
-| Commit | fb6baff (flow and design files as at 09d9296) | b45ffb4 |
-| Run of record | run 26, `make signoff` from an empty build folder, SIGNOFF PASS, 28 checks, every figure equal to run 25's at 09d9296 | run 22, `make signoff` from an empty build folder, SIGNOFF PASS, 28 checks |
-| Release bars | `make release` on run 26's final database, SIGNOFF PASS, 29 checks, record 24 of 24 figures equal to that run's `runs/signoff.csv` | `make release` on run 22's final database, SIGNOFF PASS, 29 checks, figures equal to `runs/signoff.csv` |
-| Open | SRAM clock advance at FF, 6.2 ps against 30 ps (own clock check, `signoff/pending`) | SRAM clock advance at FF, 5.8 ps against 30 ps |
-| Views | rebuilt by `make signoff` from the final database, read by `make handoff-check` with no failure (run 26) | `make handoff` from a clean checkout, read by `make handoff-check` with no failure (run 22) |
+| Item | Release 1.2 | Release 1.1 | Release 1.0 |
+|---|---|---|---|
+| Commit | the commit that adds run 31's record (flow, design and constraint files as at 7a6ec66) | fb6baff (flow and design files as at 09d9296) | b45ffb4 |
+| Run of record | run 31, `make signoff` from an empty build folder at 7a6ec66, SIGNOFF PASS, 28 checks | run 26, `make signoff` from an empty build folder, SIGNOFF PASS, 28 checks, every figure equal to run 25's at 09d9296 | run 22, `make signoff` from an empty build folder, SIGNOFF PASS, 28 checks |
+| Release bars | `make release` on run 31's final database, SIGNOFF PASS, 29 checks, record 24 of 24 figures equal to that run's `runs/signoff.csv` | `make release` on run 26's final database, SIGNOFF PASS, 29 checks, record 24 of 24 figures equal to that run's `runs/signoff.csv` | `make release` on run 22's final database, SIGNOFF PASS, 29 checks, figures equal to `runs/signoff.csv` |
+| Open | SRAM clock advance at FF, 15.6 ps against 30 ps (own clock check, `signoff/pending`) | SRAM clock advance at FF, 6.2 ps against 30 ps | SRAM clock advance at FF, 5.8 ps against 30 ps |
+| Views | rebuilt by `make signoff` from the final database, read by `make handoff-check` with no failure, pin-order file equal to the layout's pins (run 31) | rebuilt by `make signoff` from the final database, read by `make handoff-check` with no failure (run 26) | `make handoff` from a clean checkout, read by `make handoff-check` with no failure (run 22) |
 
-Release 1.1 has the RTL of the freeze, with the status path defects that
-release 1.2 mends, the capture constraint that timed `scan_en` over 15 ns,
-a pin-order file whose east pins lie up to 1.92 um north of the layout's,
-and IR at SS recorded but not judged. Its `runs/signoff.csv` is the one at
-fb6baff, and the file on main is run 29's. No ECO or metal change of an
-earlier release is carried over to main, and no script of one is kept for
-it. Release 1.1 differs from release 1.0 in its 49 groups of spare cells,
-the scan capture simulation of the final netlist, the ECO route in
-sessions of their own and the threshold swap stage.
+Release 1.2 differs from release 1.1 in the status path RTL, the second
+bench, the capture constraint on `scan_en`, the IR drop judged at SS, the
+pin-order file and its check, the ECO's buffer cap, slew margin and length
+limit on its new nets, and the swap stage's SLVT swap for a net over the
+slew limit. Release 1.1 has the RTL of the freeze, with the status path
+defects that release 1.2 mends, the capture constraint that timed
+`scan_en` over 15 ns, a pin-order file whose east pins lie up to 1.92 um
+north of the layout's, and IR at SS recorded but not judged. Release 1.1
+differs from release 1.0 in its 49 groups of spare cells, the scan capture
+simulation of the final netlist, the ECO route in sessions of their own and
+the threshold swap stage. No ECO or metal change of an earlier release is
+carried over to main, and no script of one is kept for it. Each release's
+`runs/signoff.csv` is the one at its commit.
 
 The block is not signed off as a whole while the SRAM advance stands. In
 every release some macros' clocks lead their registers by less than the
 plan's 30 ps at FF, so the hold of their input pins rests on the ECO's hold
 cells instead of the clock lead. Sign-off timed that hold at FF in every
-mode, and the least slack was +8.8 ps in release 1.1 and +10.9 ps in
-release 1.0, both estimates (section 1).
+mode, and the least slack was +16.4 ps in release 1.2, +8.8 ps in release
+1.1 and +10.9 ps in release 1.0, all estimates (section 1).
