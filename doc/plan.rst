@@ -713,10 +713,9 @@ it from an empty build folder and passed sign-off, and ``signoff run
 25, made at 09d9296 with the same flow and design files, in every figure.
 The advance at FF is still open there, at 6.2 ps at bank 1 in ``func``.
 
-Release 1.2 is the commit that adds run 31's record, with the flow,
-design and constraint files of commit 7a6ec66. It carries the RTL change
-of section 11, times ``scan_en`` in capture over the interface's 10 ns
-(section 4.3), judges the static IR drop at SS in ``func`` and ``mbist``,
+Release 1.2 is commit 49f285f, with the flow, design and constraint files
+of commit 7a6ec66. It carries the RTL change of section 11, times
+``scan_en`` in capture over the interface's 10 ns (section 4.3), judges the static IR drop at SS in ``func`` and ``mbist``,
 and writes and checks the pin-order file from the final database. Its run
 of record, run 31, made it from an empty build folder at commit 7a6ec66
 and passed sign-off, and ``signoff run --release`` then passed on the same

@@ -24,11 +24,10 @@ APB, test, clocks and resets on the south.
 
 ## 1. Status
 
-Release 1.2 is the current release, the commit that adds run 31's record,
-with run 31 as its run of record (section 5). It carries the first RTL
-change since the freeze (commit dcd3c0b, plan section 11). An
-initialization that ends while presetn is low leaves tables_valid at 1,
-and after either reset a STATUS
+Release 1.2 is the current release, commit 49f285f with run 31 as its run
+of record (section 5). It carries the first RTL change since the freeze
+(commit dcd3c0b, plan section 11). An initialization that ends while
+presetn is low leaves tables_valid at 1, and after either reset a STATUS
 read with busy 0 shows tables_valid, mbist_done and mbist_pass as they
 stand after the command or the reset, and busy does not rise again without
 a new command. A second bench, `salvia_pcl_status_tb`, checks both and
@@ -239,7 +238,7 @@ buildable from their commits. The three are described in the next table.
 
 | Item | Release 1.2 | Release 1.1 | Release 1.0 |
 |---|---|---|---|
-| Commit | the commit that adds run 31's record (flow, design and constraint files as at 7a6ec66) | fb6baff (flow and design files as at 09d9296) | b45ffb4 |
+| Commit | 49f285f (flow, design and constraint files as at 7a6ec66) | fb6baff (flow and design files as at 09d9296) | b45ffb4 |
 | Run of record | run 31, `make signoff` from an empty build folder at 7a6ec66, SIGNOFF PASS, 28 checks | run 26, `make signoff` from an empty build folder, SIGNOFF PASS, 28 checks, every figure equal to run 25's at 09d9296 | run 22, `make signoff` from an empty build folder, SIGNOFF PASS, 28 checks |
 | Release bars | `make release` on run 31's final database, SIGNOFF PASS, 29 checks, record 24 of 24 figures equal to that run's `runs/signoff.csv` | `make release` on run 26's final database, SIGNOFF PASS, 29 checks, record 24 of 24 figures equal to that run's `runs/signoff.csv` | `make release` on run 22's final database, SIGNOFF PASS, 29 checks, figures equal to `runs/signoff.csv` |
 | Open | SRAM clock advance at FF, 15.6 ps against 30 ps (own clock check, `signoff/pending`) | SRAM clock advance at FF, 6.2 ps against 30 ps | SRAM clock advance at FF, 5.8 ps against 30 ps |
