@@ -121,11 +121,11 @@ clean-flow:
 # -----------------------------------------------------------------------------
 
 # Each run of signoff gets its own output folder, so that none empties another.
-.PHONY: ci ci-model ci-bench ci-proof ci-early ci-checks ci-failing
+.PHONY: ci ci-model ci-bench ci-proof ci-reset ci-early ci-checks ci-failing
 
 CI_DATABASE := $(BUILD_DIR)/3_3_scan_stitch.odb
 
-ci: ci-model ci-bench ci-proof ci-early ci-checks ci-failing
+ci: ci-model ci-bench ci-proof ci-reset ci-early ci-checks ci-failing
 
 ci-model:
 	python3 -m unittest discover -s model -p 'test_*.py'
@@ -138,6 +138,13 @@ ci-bench:
 ci-proof:
 	tests/mutant_equivalence/prove.sh
 	status=0; tests/mutant_equivalence/prove.sh --bad || status=$$?; test $$status -eq 1
+
+# The four-state reset simulation of the RTL, and the same simulation
+# failing on a register left out of reset and on a tables_valid kept through
+# the power-up resets.
+ci-reset:
+	python3 scripts/reset_x_sim.py --work build/reset_sim
+	python3 tests/checks/simulation_faults.py --only reset --work build/checks/simulation
 
 ci-early: ci-place
 	signoff run signoff/salvia_pcl.toml --early $(CI_DATABASE) --out build/signoff_early

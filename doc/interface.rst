@@ -360,9 +360,10 @@ Bit   Name              Meaning
 4     core_in_reset     The core is in reset, as seen from the APB side
 ===== ================= ================================================================
 
-tables_valid, mbist_done and mbist_pass may lag the core by a few ``pclk``
-cycles while busy is 1. A read that shows busy 0 shows them as they stand
-after the command or the reset.
+A core reset that overlaps an APB reset also clears tables_valid (section
+10.2). tables_valid, mbist_done and mbist_pass may lag the core by a few
+``pclk`` cycles while busy is 1. A read that shows busy 0 shows them as
+they stand after the command or the reset.
 
 6.2 Table access registers
 --------------------------
@@ -551,7 +552,13 @@ and the crossing stays in reset until both sides have seen the reset, so no
 command can start from a state left from before it.
 
 Each reset must be held for at least 8 ``pclk`` cycles (80 ns). The two
-resets may overlap in any way and be released in either order.
+resets may overlap in any way and be released in either order. While they
+overlap, the block clears everything listed under either reset (section
+10.2).
+
+At power-up both resets are low together. Once both have risen, in either
+order, STATUS reads 0, and ``res_valid``, ``res_hit``, ``res_error``,
+``apb_ready`` and ``apb_slverr`` are at known levels.
 
 10.2 Outcomes at a reset
 ------------------------
@@ -600,7 +607,16 @@ one still waiting for an empty cycle is not.
        reads 0 once the APB side is out of reset.
    * - ``presetn`` during initialization or MBIST
      - The run continues and ends normally. busy reads 1 until it ends, and
-       tables_valid is set when an initialization completes.
+       tables_valid is set when an initialization completes. A later
+       ``rst_n`` in the same APB reset clears it again (next row).
+   * - ``rst_n`` while ``presetn`` is low
+     - tables_valid reads 0 once both resets have risen, also when an
+       initialization completed in that APB reset and ``rst_n`` aborts no
+       run. This holds when the two resets are low together for at least
+       3 ``clk`` cycles, and a shorter overlap may leave tables_valid as it
+       was. The two resets at power-up start from registers in any state,
+       and no register can tell that start from this case, so a block that
+       kept tables_valid here would leave it undefined after power-up.
 
 10.3 SRAM macros in a core reset
 --------------------------------

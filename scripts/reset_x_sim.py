@@ -16,9 +16,13 @@ import cell_models
 CONTROL_OUTPUTS = ["res_valid", "res_hit", "res_error", "apb_ready", "apb_slverr"]
 
 # Both resets are held for 12 pclk cycles, over the specification's minimum
-# of 8, from a start in which every register is X. The outputs are then
-# checked at every clk edge for 2 us, which covers both synchronizers and
-# the 10-cycle pipeline many times over.
+# of 8, from a start in which every register is X. They rise together, or
+# one of them 200 ns before the other (+order=1 rst_n first, +order=2
+# presetn first). The outputs are then checked at every clk edge for 2 us,
+# which covers both synchronizers and the 10-cycle pipeline many times
+# over, and STATUS is read once over APB.
+ORDERS = {0: "together", 1: "rst_n first", 2: "presetn first"}
+
 TESTBENCH = """
 `timescale 1ps/1ps
 module reset_x_tb;
@@ -26,14 +30,20 @@ module reset_x_tb;
   logic pclk = 1'b0;
   logic rst_n = 1'b0;
   logic presetn = 1'b0;
+  logic apb_sel = 1'b0;
+  logic apb_enable = 1'b0;
+  logic [11:0] apb_addr = 12'd0;
   logic [9:0] res_rule;
   logic [19:0] res_action;
   logic [15:0] res_tag;
   logic [31:0] apb_rdata;
+  logic [31:0] status;
   logic [15:0] scan_out;
   logic res_valid, res_hit, res_error, apb_ready, apb_slverr;
   int unknown = 0;
   int checks = 0;
+  int order = 0;
+  int waits = 0;
 
   always #500 clk = ~clk;
   always #5000 pclk = ~pclk;
@@ -44,7 +54,7 @@ module reset_x_tb;
     .key_src_port(16'd0), .key_dst_port(16'd0), .key_tag(16'd0),
     .res_valid(res_valid), .res_hit(res_hit), .res_rule(res_rule), .res_action(res_action),
     .res_tag(res_tag), .res_error(res_error),
-    .apb_sel(1'b0), .apb_enable(1'b0), .apb_write(1'b0), .apb_addr(12'd0), .apb_wdata(32'd0),
+    .apb_sel(apb_sel), .apb_enable(apb_enable), .apb_write(1'b0), .apb_addr(apb_addr), .apb_wdata(32'd0),
     .apb_rdata(apb_rdata), .apb_ready(apb_ready), .apb_slverr(apb_slverr),
     .test_mode(1'b0), .scan_en(1'b0), .scan_in(16'd0), .scan_out(scan_out)
   );
@@ -62,15 +72,38 @@ module reset_x_tb;
   endtask
 
   initial begin
+    if (!$value$plusargs("order=%d", order)) order = 0;
     #(RESET_PS);
     @(negedge pclk);
-    rst_n = 1'b1;
-    presetn = 1'b1;
+    if (order != 2) rst_n = 1'b1;
+    if (order != 1) presetn = 1'b1;
+    if (order != 0) begin
+      #200000;
+      rst_n = 1'b1;
+      presetn = 1'b1;
+    end
     repeat (2000) begin
       @(posedge clk);
       #100;
       check("after reset");
     end
+
+    // STATUS read
+    @(negedge pclk);
+    apb_sel = 1'b1;
+    apb_addr = 12'h004;
+    @(negedge pclk);
+    apb_enable = 1'b1;
+    @(posedge pclk);
+    while (apb_ready !== 1'b1 && waits < 16) begin
+      waits++;
+      @(posedge pclk);
+    end
+    status = apb_rdata;
+    @(negedge pclk);
+    apb_sel = 1'b0;
+    apb_enable = 1'b0;
+    $display("STATUS order=%0d value=%b waits=%0d", order, status, waits);
     $display("RESULT checks=%0d unknown=%0d", checks, unknown);
     $finish;
   end
@@ -89,6 +122,12 @@ def design_files(rtl):
 # Yosys reads the RTL and writes it back as plain Verilog after process
 # conversion only. Registers stay clocked processes with their reset branch,
 # and no logic is optimized, so X propagates as in the source.
+#
+# The frontend gives every branch that an earlier condition already decides
+# a constant X. Under an X condition that X would spread where the hardware
+# holds a known value (a register cleared by either of two conditions reads
+# X when one of them is X), so those mux inputs are removed, and each
+# if-else chain is left as a chain of two-input muxes.
 def translate(files, work):
     kit = os.path.join(cell_models.FLOW_HOME, "platforms", "asap7", "lib", "NLDM")
     script = os.path.join(work, "translate.ys")
@@ -98,7 +137,7 @@ def translate(files, work):
                      "asap7sc7p5t_SEQ_RVT_SS_nldm_220123"):
             file.write(f"read_liberty -lib {kit}/{name}.lib\n")
         file.write(f"read_slang --top salvia_pcl {' '.join(files)}\n")
-        file.write("hierarchy -top salvia_pcl\nproc\nopt_clean\n")
+        file.write("hierarchy -top salvia_pcl\nproc\nopt_expr -mux_undef -keepdc\nopt_clean\n")
         file.write(f"write_verilog -noattr {output}\n")
     run = subprocess.run(["yosys", "-q", "-s", script], capture_output=True, text=True, timeout=600,
                          env=dict(os.environ, TMPDIR="/tmp"))
@@ -132,19 +171,35 @@ def main():
         print(compile_run.stdout + compile_run.stderr)
         print("reset_x_sim: FAIL (the simulation did not compile)")
         sys.exit(2)
-    run = subprocess.run(["vvp", "-n", binary], capture_output=True, text=True, timeout=1200)
-    print(run.stdout[-6000:])
 
-    result = [line for line in run.stdout.splitlines() if line.startswith("RESULT")]
-    if run.returncode != 0 or not result:
-        print("reset_x_sim: FAIL (the simulation did not finish)")
-        sys.exit(2)
-    fields = dict(item.split("=") for item in result[-1].split()[1:])
-    if int(fields["checks"]) == 0 or int(fields["unknown"]) != 0:
-        print(f"reset_x_sim: FAIL ({fields['unknown']} of {fields['checks']} samples had an unknown "
-              f"control output: {', '.join(CONTROL_OUTPUTS)})")
+    failures = []
+    for order, name in ORDERS.items():
+        run = subprocess.run(["vvp", "-n", binary, f"+order={order}"], capture_output=True, text=True,
+                             timeout=1200)
+        print(f"--- resets released {name}")
+        print(run.stdout[-3000:])
+
+        result = [line for line in run.stdout.splitlines() if line.startswith("RESULT")]
+        status = [line for line in run.stdout.splitlines() if line.startswith("STATUS")]
+        if run.returncode != 0 or not result or not status:
+            print(f"reset_x_sim: FAIL (the simulation with the resets released {name} did not finish)")
+            sys.exit(2)
+        fields = dict(item.split("=") for item in result[-1].split()[1:])
+        read = dict(item.split("=") for item in status[-1].split()[1:])
+        value = read["value"]
+        if int(fields["checks"]) == 0 or int(fields["unknown"]) != 0:
+            failures.append(f"released {name}, {fields['unknown']} of {fields['checks']} samples had an "
+                            f"unknown control output: {', '.join(CONTROL_OUTPUTS)}")
+        if int(read["waits"]) >= 16:
+            failures.append(f"released {name}, the STATUS read got no apb_ready in 16 pclk cycles")
+        elif value != "0" * 32:
+            failures.append(f"released {name}, STATUS read {value}, expected all 0 and known")
+
+    if failures:
+        for failure in failures:
+            print(f"reset_x_sim: FAIL ({failure})")
         sys.exit(1)
-    print(f"reset_x_sim: pass ({fields['checks']} samples of {', '.join(CONTROL_OUTPUTS)}, none unknown)")
-
+    print(f"reset_x_sim: pass (resets released {', '.join(ORDERS.values())}; 2,000 samples each of "
+          f"{', '.join(CONTROL_OUTPUTS)}, none unknown; STATUS 0 in each)")
 
 main()

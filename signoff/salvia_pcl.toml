@@ -12,8 +12,9 @@ design  = "design.json"
 
 # The design's own bench is set in design.json. This second bench reads STATUS
 # around the resets (interface 6.1, 8.2 and 10.2): presetn over the end of an
-# Initialize, and presetn or rst_n against Initialize and MBIST runs, judging
-# busy, tables_valid and the MBIST flags in every read.
+# Initialize, presetn or rst_n against Initialize and MBIST runs, and rst_n
+# inside an APB reset in which an Initialize ended, judging busy,
+# tables_valid and the MBIST flags in every read.
 [[extra_bench]]
 top       = "salvia_pcl_status_tb"
 files     = ["tb/salvia_pcl_fault_pkg.sv",
@@ -22,7 +23,8 @@ files     = ["tb/salvia_pcl_fault_pkg.sv",
              "tb/fakeram7_64x256.sv",
              "tb/salvia_pcl_status_tb.sv"]
 plusargs  = ["+test=initialize_under_apb_reset",
-             "+test=status_after_reset"]
+             "+test=status_after_reset",
+             "+test=core_reset_in_apb_reset"]
 timescale = "1ns/1ps"
 
 # -----------------------------------------------------------------------------

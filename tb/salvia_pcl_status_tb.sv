@@ -820,6 +820,98 @@ module salvia_pcl_status_tb;
   endtask
 
   // ===========================================================================
+  // Test 3: core_reset_in_apb_reset
+  // ===========================================================================
+
+  // An Initialize ends while presetn is low, and rst_n then falls before
+  // presetn rises (10.2). rst_n aborts nothing, but the two resets overlap,
+  // so tables_valid reads 0 once both have risen. With rst_n_first set,
+  // rst_n is low 100 ns and rises before presetn. Otherwise presetn rises
+  // overlap_ns after rst_n falls, and rst_n 100 ns after its fall.
+  task automatic overlap_after_initialize(input bit rst_n_first, input real overlap_ns);
+    logic [31:0] status;
+    int          first;
+    realtime     run_end;
+    if (rst_n_first) begin
+      scenario = "E Initialize under presetn, rst_n pulse inside it";
+    end else begin
+      scenario = $sformatf("E Initialize under presetn, rst_n falls %0.0f ns before presetn rises", overlap_ns);
+    end
+    post(OP_INITIALIZE);
+    run_end = command_edge + INIT_END_CYCLES * clk_period;
+    first   = reads.size();
+    status_read(status);
+    if (!status[BUSY]) begin
+      fail($sformatf("STATUS 0x%02x in the transfer after COMMAND 3: busy 0", status));
+    end
+
+    wait_until(run_end - 178.0 * clk_period);
+    drive_presetn(1'b0);
+    wait_until(run_end + 344.0 * clk_period);
+    drive_rst_n(1'b0);
+    if (rst_n_first) begin
+      #(100.0);
+      drive_rst_n(1'b1);
+      wait_until(run_end + 524.0 * clk_period);
+      drive_presetn(1'b1);
+    end else begin
+      #(overlap_ns);
+      drive_presetn(1'b1);
+      #(100.0 - overlap_ns);
+      drive_rst_n(1'b1);
+    end
+    expect_tables_valid = 1'b0;
+    expect_mbist_done   = 1'b0;
+    expect_mbist_pass   = 1'b0;
+
+    for (int i = 0; i < 24; i++) begin
+      status_read(status, i == 0 ? 8 : 0);
+    end
+    if (status != 32'h00) begin
+      fail($sformatf("STATUS 0x%02x in the 24th read after both resets rose, expected 0x00", status));
+    end
+    note($sformatf("COMMAND at %0.3f ns, nominal end %0.3f ns, presetn low %0.3f to %0.3f ns, rst_n rose %0.3f ns, reads%s",
+                   command_edge, run_end, presetn_fall_time, presetn_rise_time, rst_n_rise_time, history(first)));
+  endtask
+
+  // The same APB reset without rst_n keeps the Initialize's tables_valid.
+  task automatic apb_reset_after_initialize();
+    logic [31:0] status;
+    int          first;
+    realtime     run_end;
+
+    scenario = "E Initialize under presetn, no rst_n";
+    post(OP_INITIALIZE);
+    run_end = command_edge + INIT_END_CYCLES * clk_period;
+    first   = reads.size();
+    status_read(status);
+
+    wait_until(run_end - 178.0 * clk_period);
+    drive_presetn(1'b0);
+    wait_until(run_end + 524.0 * clk_period);
+    drive_presetn(1'b1);
+    expect_tables_valid = 1'b1;
+
+    for (int i = 0; i < 24; i++) begin
+      status_read(status, i == 0 ? 8 : 0);
+    end
+    if (status != {28'd0, expect_mbist_pass, expect_mbist_done, 2'b10}) begin
+      fail($sformatf("STATUS 0x%02x in the 24th read after presetn rose, expected tables_valid 1", status));
+    end
+    note($sformatf("COMMAND at %0.3f ns, nominal end %0.3f ns, presetn low %0.3f to %0.3f ns, reads%s",
+                   command_edge, run_end, presetn_fall_time, presetn_rise_time, history(first)));
+  endtask
+
+  task automatic core_reset_in_apb_reset();
+    scenario = "setup";
+    initialize_plain();
+    apb_reset_after_initialize();
+    overlap_after_initialize(1'b1, 0.0);
+    overlap_after_initialize(1'b0, 20.0);
+    overlap_after_initialize(1'b0, 3.0 * clk_period);
+  endtask
+
+  // ===========================================================================
   // Main and watchdog
   // ===========================================================================
 
@@ -829,7 +921,7 @@ module salvia_pcl_status_tb;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "status_after_reset";
     end
-    limit_ns = test_name == "initialize_under_apb_reset" ? 60_000.0 : 800_000.0;
+    limit_ns = test_name == "status_after_reset" ? 800_000.0 : 60_000.0;
     #(limit_ns);
     scenario = "watchdog";
     fail($sformatf("the run passed %0.0f ns", limit_ns));
@@ -847,6 +939,7 @@ module salvia_pcl_status_tb;
     case (test_name)
       "initialize_under_apb_reset": initialize_under_apb_reset();
       "status_after_reset":         status_after_reset();
+      "core_reset_in_apb_reset":    core_reset_in_apb_reset();
       default: begin
         fail($sformatf("unknown +test=%s", test_name));
       end

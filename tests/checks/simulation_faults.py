@@ -57,6 +57,23 @@ def unreset_register(work):
     return folder
 
 
+# A copy of the RTL in which the core reset no longer clears the record of
+# an initialization completed under the APB reset, so the two resets at
+# power-up leave tables_valid as the registers started.
+def kept_tables_valid(work):
+    folder = os.path.join(work, "kept_tables_valid_rtl")
+    shutil.rmtree(folder, ignore_errors=True)
+    shutil.copytree("rtl", folder)
+    path = os.path.join(folder, "salvia_pcl_access.sv")
+    text = open(path).read()
+    planted = text.replace("if (core_reset | ~apb_reset) begin\n      initialized_in_apb_reset_q",
+                           "if (~apb_reset) begin\n      initialized_in_apb_reset_q", 1)
+    if planted == text:
+        raise SystemExit("simulation_faults: the clear of initialized_in_apb_reset_q was not found")
+    open(path, "w").write(planted)
+    return folder
+
+
 # -----------------------------------------------------------------------------
 # Cases
 # -----------------------------------------------------------------------------
@@ -84,6 +101,11 @@ def main():
                        "--rtl", unreset_register(arguments.work),
                        "--work", os.path.join(arguments.work, "reset")],
                       1, "unknown control output"))
+        cases.append(("reset_x_sim on kept_tables_valid",
+                      [sys.executable, os.path.join(SCRIPTS, "reset_x_sim.py"),
+                       "--rtl", kept_tables_valid(arguments.work),
+                       "--work", os.path.join(arguments.work, "reset_kept")],
+                      1, "STATUS read 000000000000000000000000000000x0"))
 
     passed = 0
     failed = 0
