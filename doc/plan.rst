@@ -723,3 +723,7 @@ final database. The candidate before it, run 29, had failed on slew at SS
 at six pins of two nets that the post-route ECO made, and the ECO now cuts
 each net that its setup session makes or edits to 80 um. The advance at FF
 is still open in release 1.2, at 15.6 ps at bank 4 in ``func``.
+
+After release 1.2 the interface states that a core reset inside an APB
+reset clears tables_valid (interface section 10.2). The RTL and the layout
+are unchanged by it.

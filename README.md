@@ -53,6 +53,18 @@ measure it, so `make signoff` ends with exit status 2 on the own clock
 check although sign-off passed. The block is therefore not signed off as a
 whole.
 
+A core reset inside an APB reset clears tables_valid, also when an
+initialization completed earlier in that APB reset (interface section
+10.2). The block cannot keep the flag there and still read 0 after
+power-up, because the two resets at power-up leave the registers in
+whatever state they started in, and that state may be the one such an
+initialization leaves. A copy of the RTL that keeps the flag read STATUS
+0x02 after power-on from the all-ones start, and tables_valid X in the
+four-state reset simulation (run 32). Commit 40f0e7a states the rule in
+the interface, adds a run for it to the status bench, and reads STATUS in
+the four-state simulation after the resets rise in three orders. The RTL
+and the layout are those of release 1.2.
+
 The table below gives each target of the specification with the measured
 figure, the run that produced it and the commit of that run.
 
@@ -62,7 +74,7 @@ figure, the run that produced it and the commit of that run.
 | Latency, input valid to result | at most 11 cycles | 10 | run 31, bench `+test=workload` | 7a6ec66 |
 | MBIST run time | at most 25,000 cycles | 20,488 (20,720 from COMMAND to idle) | run 31, bench `+test=mbist` | 7a6ec66 |
 | MBIST on all 22 macros | every pass flag | pass, one stuck bit per macro type fails exactly its macro | run 31, bench and gate-level `+test=mbist` | 7a6ec66 |
-| STATUS around the resets | interface 6.1, 8.2, 10.2 | pass, 2 runs, 8 and 33 reset points and the idle cases; both fail on release 1.1's RTL | run 31, status bench | 7a6ec66 |
+| STATUS around the resets | interface 6.1, 8.2, 10.2 | pass, 3 runs, 8 and 33 reset points, the idle cases and 4 overlap cases; the first two fail on release 1.1's RTL | run 32, status bench | 40f0e7a |
 | Line and branch coverage | 90% | 99.8% and 99.7% (99.5% and 99.4% by the design's own bench alone) | run 31 | 7a6ec66 |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | run 31 | 7a6ec66 |
 | Utilization | 56% at freeze | 55.9% at freeze, 57.9% routed | floorplan, run 31 | b1759a3, 7a6ec66 |
@@ -80,7 +92,7 @@ figure, the run that produced it and the commit of that run.
 | Power, workload | 120 to 150 mW expected | 121.9 mW (estimate) | run 31 | 7a6ec66 |
 | Scan shift through every chain, final netlist | 16 chains | pass, 4,008 flops | run 31 | 7a6ec66 |
 | Scan capture through every macro bypass, final netlist | 22 macros | pass, 4,384 of 4,384 bank and 444 of 491 table input bits seen | run 31 | 7a6ec66 |
-| Four-state reset simulation | no unknown control output | pass, 2,000 samples | run 31 | 7a6ec66 |
+| Four-state reset simulation | no unknown control output, STATUS 0 | pass, resets released in three orders, 2,000 samples and one STATUS read each | run 32 | 40f0e7a |
 | SLVT share | at most 25% of cells | 0.1% | run 31 | 7a6ec66 |
 | Spare cells | every logic region | 47 groups, 376 cells, 43.2 um2, nearest 8.3 to 58.1 um | run 31 | 7a6ec66 |
 | Clock skew and insertion at SS | plan's 60 and 350 ps | 39.4 ps, 346.1 ps | run 31 | 7a6ec66 |
@@ -94,12 +106,13 @@ run 29 it ran between registers, from bank 5's `candidate_priority[0]` to
 the reduction's `group_action[26]`. The hold of the macro input pins at FF
 rests on the ECO's hold cells (section 5).
 
-The records of runs 12 to 31 in `runs/` give the bench changes, the IR at
+The records of runs 12 to 32 in `runs/` give the bench changes, the IR at
 the worst bump offset, the hand-off views, the mutant proof, the clock tree
 trials, the wide rule, the spine taps and the inverter repeaters for the
 SRAM branch, the ECO's buffer cap (run 28), the slew of the ECO's new nets
-(run 31) and the runs of record. The ECO of run 31 added 1,207 hold
-buffers in func at FF, with a cap of 3% of the instances.
+(run 31), tables_valid at overlapping resets (run 32) and the runs of
+record. The ECO of run 31 added 1,207 hold buffers in func at FF, with a
+cap of 3% of the instances.
 
 ## 2. Building
 
@@ -118,7 +131,7 @@ changes.
 | `make release` | `signoff run --release` on the final database, after `make signoff` has recorded its figures |
 | `make handoff` | the hand-off views of section 8 of the integration notes, from the final database into `build/flow/handoff/` |
 | `make handoff-check` | reads the hand-off views as chip integration would, and fails on a missed port budget, on corner views out of order, or on a pin-order file that differs from the final layout's pins or from its copy in `doc/` |
-| `make ci` | the test command, which `.ci/run` calls after installing what it needs: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` and the own checks with their failing inputs |
+| `make ci` | the test command, which `.ci/run` calls after installing what it needs: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset simulation, the flow through global placement, `signoff run --early` and the own checks with their failing inputs |
 
 The project needs the machine's `signoff` command (the sign-off of record;
 only SIGNOFF PASS counts as signed off), OpenROAD, Yosys with `read_slang`,
@@ -193,6 +206,18 @@ reasoning, and are not yet closed.
   stage-one table addresses only where `slot_valid_1` was 0. The
   simulation passes, since its bar is on the mismatches, and no base yet
   holds the slot flags at 0.
+- tables_valid reads 0 after a core reset inside an APB reset in which an
+  initialization completed, so software initializes tables that were
+  valid. No design of the flag keeps it there and also defines it at
+  power-up (run 32). The overlap of 3 `clk` cycles from which interface
+  section 10.2 makes the clearing certain rests on the synchronizer
+  latency, and the status bench tries it at one point with no late first
+  flop.
+- The four-state reset simulation drops the frontend's constant X on
+  branches that an earlier condition decides (run 32). Those constants are
+  not in the RTL, and with them busy read X after rst_n rose first, where
+  the hardware holds 0. The planted register left out of reset still
+  fails, but no other planted fault shows that the change hides no real X.
 - The spare cells have not been used by a metal-only change, so no ECO has
   yet shown that one can be wired in metal alone.
 - Interface section 8.2 bounds the fall of busy at 8 `pclk` cycles after a
@@ -243,6 +268,12 @@ buildable from their commits. The three are described in the next table.
 | Release bars | `make release` on run 31's final database, SIGNOFF PASS, 29 checks, record 24 of 24 figures equal to that run's `runs/signoff.csv` | `make release` on run 26's final database, SIGNOFF PASS, 29 checks, record 24 of 24 figures equal to that run's `runs/signoff.csv` | `make release` on run 22's final database, SIGNOFF PASS, 29 checks, figures equal to `runs/signoff.csv` |
 | Open | SRAM clock advance at FF, 15.6 ps against 30 ps (own clock check, `signoff/pending`) | SRAM clock advance at FF, 6.2 ps against 30 ps | SRAM clock advance at FF, 5.8 ps against 30 ps |
 | Views | rebuilt by `make signoff` from the final database, read by `make handoff-check` with no failure, pin-order file equal to the layout's pins (run 31) | rebuilt by `make signoff` from the final database, read by `make handoff-check` with no failure (run 26) | `make handoff` from a clean checkout, read by `make handoff-check` with no failure (run 22) |
+
+Main differs from release 1.2 in the interface's rule for overlapping
+resets, the status bench's third run, the reset simulation's release orders
+and STATUS read, and the run of that simulation in `make ci`. Its RTL,
+constraints and flow are those of release 1.2, so release 1.2's layout and
+figures hold for it.
 
 Release 1.2 differs from release 1.1 in the status path RTL, the second
 bench, the capture constraint on `scan_en`, the IR drop judged at SS, the
