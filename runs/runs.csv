@@ -36,3 +36,6 @@ synth,,,,,,5871.0,022e12a
 4_cts,-1.1,-1.2,-57.3,,,,7a6ec66
 5_1_global_route,-0.5,-0.5,-80.4,0,,,7a6ec66
 5_eco,7.8,,16.4,0,0,7128.0,7a6ec66
+4_cts,-1.1,-1.2,-57.3,,,,2e356f9
+5_1_global_route,-0.5,-0.5,-80.4,0,,,2e356f9
+5_eco,7.8,,16.4,0,0,7128.0,2e356f9

@@ -10,7 +10,7 @@ memory BIST, 16 scan chains, and tables loaded and tested over APB.
 
 ![Layout of salvia_pcl](runs/salvia_pcl_layout.png)
 
-The picture shows the placement of run 31 (commit 7a6ec66) after its ECO
+The picture shows the placement of run 33 (commit 2e356f9) after its ECO
 and before fill, drawn by the flow's picture script at 3 pixels
 per um. Macros are slate blue with their pin edge in orange, and standard
 cells are shaded by density in 2 um bins, from pale where rows are sparse to
@@ -24,34 +24,12 @@ APB, test, clocks and resets on the south.
 
 ## 1. Status
 
-Release 1.2 is the current release, commit 49f285f with run 31 as its run
-of record (section 5). It carries the first RTL change since the freeze
-(commit dcd3c0b, plan section 11). An initialization that ends while
-presetn is low leaves tables_valid at 1, and after either reset a STATUS
-read with busy 0 shows tables_valid, mbist_done and mbist_pass as they
-stand after the command or the reset, and busy does not rise again without
-a new command. A second bench, `salvia_pcl_status_tb`, checks both and
-fails on release 1.1's RTL. The capture mode times `scan_en` over the
-10 ns that the interface gives, `make signoff` judges the static IR drop at
-SS in func and mbist with the bumps centred and at the worst offset, and
-the pin-order file is written from the final database and checked against
-it by `make handoff-check`.
-
-Run 31 (`runs/31_run_of_record.rst`), `make signoff` from an empty build
-folder at commit 7a6ec66, ended SIGNOFF PASS with 28 checks passed, and
-`make release` then passed on its final database. Run 29 had failed
-sign-off on slew at SS, six pins over the Liberty limit on two nets that
-the ECO's setup session made. The session's parasitics are the routed
-extraction, where a new net has none, so it now cuts every net that it
-makes or edits to 80 um from its driver. In run 31 the worst slew at SS
-was 287.0 ps against 320 ps.
-
-The SRAM clock advance at FF stays open, 15.6 ps at bank 4 in `func`
-against the plan's 30 ps (14.4 to 27.1 ps over the four modes). It stands
-in `signoff/pending` (section 4), and the sign-off command does not
-measure it, so `make signoff` ends with exit status 2 on the own clock
-check although sign-off passed. The block is therefore not signed off as a
-whole.
+Release 1.3 is the current release, with run 33 as its run of record
+(section 5). Its RTL, constraints and flow are those of release 1.2
+(commit 7a6ec66), which carries the one RTL change since the freeze
+(commit dcd3c0b, plan section 11). Release 1.3 corrects the interface
+document where it disagreed with the block, and adds the checks that hold
+the block to it.
 
 A core reset inside an APB reset clears tables_valid, also when an
 initialization completed earlier in that APB reset (interface section
@@ -62,56 +40,68 @@ initialization leaves. A copy of the RTL that keeps the flag read STATUS
 0x02 after power-on from the all-ones start, and tables_valid X in the
 four-state reset simulation (run 32). Commit 40f0e7a states the rule in
 the interface, adds a run for it to the status bench, and reads STATUS in
-the four-state simulation after the resets rise in three orders. The RTL
-and the layout are those of release 1.2.
+the four-state simulation after the resets rise in three orders.
+
+Run 33 (`runs/33_run_of_record.rst`), `make signoff` from an empty build
+folder at commit 2e356f9, ended SIGNOFF PASS with 28 checks passed, and
+`make release` then passed on its final database. Every flow database of
+run 33 is byte for byte that of run 31, the run of record of release 1.2,
+and every sign-off figure equals that run's.
+
+The SRAM clock advance at FF stays open, 15.6 ps at bank 4 in `func`
+against the plan's 30 ps (14.4 to 27.1 ps over the four modes). It stands
+in `signoff/pending` (section 4), and the sign-off command does not
+measure it, so `make signoff` ends with exit status 2 on the own clock
+check although sign-off passed. The block is therefore not signed off as a
+whole.
 
 The table below gives each target of the specification with the measured
 figure, the run that produced it and the commit of that run.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Lookups per microsecond | 1000 | 1000 | run 31, bench `+test=workload` | 7a6ec66 |
-| Latency, input valid to result | at most 11 cycles | 10 | run 31, bench `+test=workload` | 7a6ec66 |
-| MBIST run time | at most 25,000 cycles | 20,488 (20,720 from COMMAND to idle) | run 31, bench `+test=mbist` | 7a6ec66 |
-| MBIST on all 22 macros | every pass flag | pass, one stuck bit per macro type fails exactly its macro | run 31, bench and gate-level `+test=mbist` | 7a6ec66 |
-| STATUS around the resets | interface 6.1, 8.2, 10.2 | pass, 3 runs, 8 and 33 reset points, the idle cases and 4 overlap cases; the first two fail on release 1.1's RTL | run 32, status bench | 40f0e7a |
-| Line and branch coverage | 90% | 99.8% and 99.7% (99.5% and 99.4% by the design's own bench alone) | run 31 | 7a6ec66 |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | run 31 | 7a6ec66 |
-| Utilization | 56% at freeze | 55.9% at freeze, 57.9% routed | floorplan, run 31 | b1759a3, 7a6ec66 |
-| Scan chains | 16, at most 700, within 2% | 16 of 250 or 251, 0.4% apart | run 31 | 7a6ec66 |
-| Setup WNS at SS, func and mbist | 0 ps | +7.8 ps and +24.6 ps (estimate) | run 31 | 7a6ec66 |
-| Hold WNS, every mode at SS, TT and FF | 0 ps | +16.4 ps at FF (estimate) | run 31 | 7a6ec66 |
-| Slew, capacitance, port buffers | Liberty's and the SDC's | pass, worst slew 287.0 ps at SS against 320 ps | run 31 | 7a6ec66 |
-| Clock-pin slew at TT | 60 ps | 27.7 ps | run 31 | 7a6ec66 |
-| Router faults, DRC and LVS | none | 0, 0, pass | run 31 | 7a6ec66 |
-| Gate-level simulation, equivalence, crossings | every run and point | pass | run 31 | 7a6ec66 |
-| Static IR drop, func and mbist, SS, bumps centred | 3% per rail | VDD 1.77% and 1.73%, VSS 1.16% and 1.15% (estimate) | run 31 | 7a6ec66 |
-| Static IR drop, func and mbist, SS, worst bump offset | 3% per rail | VDD 2.62% and 2.60%, VSS 1.66% and 1.61% (estimate) | run 31 | 7a6ec66 |
-| Static IR drop, func and mbist, TT, bumps centred | 3% per rail | VDD 1.52% and 1.47%, VSS 0.99% and 0.94% (estimate) | run 31 | 7a6ec66 |
-| Static IR drop, func and mbist, TT, worst bump offset | 3% per rail | VDD 2.15% and 2.14%, VSS 1.44% and 1.38% (estimate) | run 31 | 7a6ec66 |
-| Power, workload | 120 to 150 mW expected | 121.9 mW (estimate) | run 31 | 7a6ec66 |
-| Scan shift through every chain, final netlist | 16 chains | pass, 4,008 flops | run 31 | 7a6ec66 |
-| Scan capture through every macro bypass, final netlist | 22 macros | pass, 4,384 of 4,384 bank and 444 of 491 table input bits seen | run 31 | 7a6ec66 |
-| Four-state reset simulation | no unknown control output, STATUS 0 | pass, resets released in three orders, 2,000 samples and one STATUS read each | run 32 | 40f0e7a |
-| SLVT share | at most 25% of cells | 0.1% | run 31 | 7a6ec66 |
-| Spare cells | every logic region | 47 groups, 376 cells, 43.2 um2, nearest 8.3 to 58.1 um | run 31 | 7a6ec66 |
-| Clock skew and insertion at SS | plan's 60 and 350 ps | 39.4 ps, 346.1 ps | run 31 | 7a6ec66 |
-| SRAM clock advance, SS and FF | plan's 30 to 175 ps | SS 66.4 to 156.0 ps; FF 15.6 ps at bank 4 in `func`, 14.4 to 27.1 ps over the modes (open) | run 31 | 7a6ec66 |
+| Lookups per microsecond | 1000 | 1000 | run 33, bench `+test=workload` | 2e356f9 |
+| Latency, input valid to result | at most 11 cycles | 10 | run 33, bench `+test=workload` | 2e356f9 |
+| MBIST run time | at most 25,000 cycles | 20,488 (20,720 from COMMAND to idle) | run 33, bench `+test=mbist` | 2e356f9 |
+| MBIST on all 22 macros | every pass flag | pass, one stuck bit per macro type fails exactly its macro | run 33, bench and gate-level `+test=mbist` | 2e356f9 |
+| STATUS around the resets | interface 6.1, 8.2, 10.2 | pass, 3 runs, 8 and 33 reset points, the idle cases and 4 overlap cases; the first two fail on release 1.1's RTL | run 33, status bench | 2e356f9 |
+| Line and branch coverage | 90% | 99.8% and 99.7% (99.5% and 99.4% by the design's own bench alone) | run 33 | 2e356f9 |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | run 33 | 2e356f9 |
+| Utilization | 56% at freeze | 55.9% at freeze, 57.9% routed | floorplan, run 33 | b1759a3, 2e356f9 |
+| Scan chains | 16, at most 700, within 2% | 16 of 250 or 251, 0.4% apart | run 33 | 2e356f9 |
+| Setup WNS at SS, func and mbist | 0 ps | +7.8 ps and +24.6 ps (estimate) | run 33 | 2e356f9 |
+| Hold WNS, every mode at SS, TT and FF | 0 ps | +16.4 ps at FF (estimate) | run 33 | 2e356f9 |
+| Slew, capacitance, port buffers | Liberty's and the SDC's | pass, worst slew 287.0 ps at SS against 320 ps | run 33 | 2e356f9 |
+| Clock-pin slew at TT | 60 ps | 27.7 ps | run 33 | 2e356f9 |
+| Router faults, DRC and LVS | none | 0, 0, pass | run 33 | 2e356f9 |
+| Gate-level simulation, equivalence, crossings | every run and point | pass | run 33 | 2e356f9 |
+| Static IR drop, func and mbist, SS, bumps centred | 3% per rail | VDD 1.77% and 1.73%, VSS 1.16% and 1.15% (estimate) | run 33 | 2e356f9 |
+| Static IR drop, func and mbist, SS, worst bump offset | 3% per rail | VDD 2.62% and 2.60%, VSS 1.66% and 1.61% (estimate) | run 33 | 2e356f9 |
+| Static IR drop, func and mbist, TT, bumps centred | 3% per rail | VDD 1.52% and 1.47%, VSS 0.99% and 0.94% (estimate) | run 33 | 2e356f9 |
+| Static IR drop, func and mbist, TT, worst bump offset | 3% per rail | VDD 2.15% and 2.14%, VSS 1.44% and 1.38% (estimate) | run 33 | 2e356f9 |
+| Power, workload | 120 to 150 mW expected | 121.9 mW (estimate) | run 33 | 2e356f9 |
+| Scan shift through every chain, final netlist | 16 chains | pass, 4,008 flops | run 33 | 2e356f9 |
+| Scan capture through every macro bypass, final netlist | 22 macros | pass, 4,384 of 4,384 bank and 444 of 491 table input bits seen | run 33 | 2e356f9 |
+| Four-state reset simulation | no unknown control output, STATUS 0 | pass, resets released in three orders, 2,000 samples and one STATUS read each | run 33 | 2e356f9 |
+| SLVT share | at most 25% of cells | 0.1% | run 33 | 2e356f9 |
+| Spare cells | every logic region | 47 groups, 376 cells, 43.2 um2, nearest 8.3 to 58.1 um | run 33 | 2e356f9 |
+| Clock skew and insertion at SS | plan's 60 and 350 ps | 39.4 ps, 346.1 ps | run 33 | 2e356f9 |
+| SRAM clock advance, SS and FF | plan's 30 to 175 ps | SS 66.4 to 156.0 ps; FF 15.6 ps at bank 4 in `func`, 14.4 to 27.1 ps over the modes (open) | run 33 | 2e356f9 |
 
 The setup and hold figures are estimates, because the SRAM macros have a
 typical Liberty only and are timed with it derated by 10%. Both include the
-macro pins. In run 31 the worst setup path at SS ran from the write buffer
+macro pins. In run 33 the worst setup path at SS ran from the write buffer
 to bank 3's write data pin `wd_in[45]`, a setup check at the macro, and in
 run 29 it ran between registers, from bank 5's `candidate_priority[0]` to
 the reduction's `group_action[26]`. The hold of the macro input pins at FF
 rests on the ECO's hold cells (section 5).
 
-The records of runs 12 to 32 in `runs/` give the bench changes, the IR at
+The records of runs 12 to 33 in `runs/` give the bench changes, the IR at
 the worst bump offset, the hand-off views, the mutant proof, the clock tree
 trials, the wide rule, the spine taps and the inverter repeaters for the
 SRAM branch, the ECO's buffer cap (run 28), the slew of the ECO's new nets
 (run 31), tables_valid at overlapping resets (run 32) and the runs of
-record. The ECO of run 31 added 1,207 hold buffers in func at FF, with a
+record. The ECO of run 33 added 1,207 hold buffers in func at FF, with a
 cap of 3% of the instances.
 
 ## 2. Building
@@ -181,7 +171,7 @@ reasoning, and are not yet closed.
 - The SRAM clock branch reaches the far banks, about 300 um from the `clk`
   port and from the write buffer, only 5.8 ps ahead of their registers at FF
   in runs 18 and 22, 6.2 ps in runs 25 and 26, 16.0 ps at bank 4 in run
-  29 and 15.6 ps there in run 31. Six attempts missed the plan's 30 ps: LVT chains and
+  29 and 15.6 ps there in runs 31 and 33. Six attempts missed the plan's 30 ps: LVT chains and
   chains from the register trunk (run 16), SLVT chains with padding (runs 16
   to 18), the wide routing rule (runs 19 to 21, 28.8 ps routed but failing
   sign-off's routing spacing, off by default) and the branch taken off the
@@ -200,7 +190,7 @@ reasoning, and are not yet closed.
   table unseen whenever its random base sets the slot flag in front of
   that table (`slot_valid_1` for the stage-one tables, `slot_valid_3` for
   the port tables), because the table then takes the slot's address. With
-  the flop order of runs 29 and 31 the default seed sets both, and 444 of
+  the flop order of runs 29, 31 and 33 the default seed sets both, and 444 of
   the 491 table input bits are seen (488 in run 26, whose draw was not read
   back). Seeds 12 and 13 on run 29's netlist, run by hand, saw the
   stage-one table addresses only where `slot_valid_1` was 0. The
@@ -240,7 +230,7 @@ reasoning, and are not yet closed.
   change is. On this layout the first two attempts stop at DRT-1231 on the
   SI pins of `u_control.u_apb.mirror_q[18]` and `u_lookup.trail_9[22]`,
   nets that the ECO did not touch, and only the third, in a new session,
-  routes clean (runs 29 and 31). A second `detailed_route` in the same
+  routes clean (runs 29, 31 and 33). A second `detailed_route` in the same
   session stalled at 276 markers (run 24), and the cause inside the router
   was not examined.
 - The ECO's repair sessions judge setup on the parasitics of the database
@@ -258,22 +248,22 @@ reasoning, and are not yet closed.
 
 ## 5. Release
 
-Release 1.2 is the current release, and releases 1.1 and 1.0 stay
-buildable from their commits. The three are described in the next table.
+Release 1.3 is the current release, and releases 1.2, 1.1 and 1.0 stay
+buildable from their commits. The four are described in the next table.
 
-| Item | Release 1.2 | Release 1.1 | Release 1.0 |
-|---|---|---|---|
-| Commit | 49f285f (flow, design and constraint files as at 7a6ec66) | fb6baff (flow and design files as at 09d9296) | b45ffb4 |
-| Run of record | run 31, `make signoff` from an empty build folder at 7a6ec66, SIGNOFF PASS, 28 checks | run 26, `make signoff` from an empty build folder, SIGNOFF PASS, 28 checks, every figure equal to run 25's at 09d9296 | run 22, `make signoff` from an empty build folder, SIGNOFF PASS, 28 checks |
-| Release bars | `make release` on run 31's final database, SIGNOFF PASS, 29 checks, record 24 of 24 figures equal to that run's `runs/signoff.csv` | `make release` on run 26's final database, SIGNOFF PASS, 29 checks, record 24 of 24 figures equal to that run's `runs/signoff.csv` | `make release` on run 22's final database, SIGNOFF PASS, 29 checks, figures equal to `runs/signoff.csv` |
-| Open | SRAM clock advance at FF, 15.6 ps against 30 ps (own clock check, `signoff/pending`) | SRAM clock advance at FF, 6.2 ps against 30 ps | SRAM clock advance at FF, 5.8 ps against 30 ps |
-| Views | rebuilt by `make signoff` from the final database, read by `make handoff-check` with no failure, pin-order file equal to the layout's pins (run 31) | rebuilt by `make signoff` from the final database, read by `make handoff-check` with no failure (run 26) | `make handoff` from a clean checkout, read by `make handoff-check` with no failure (run 22) |
+| Item | Release 1.3 | Release 1.2 | Release 1.1 | Release 1.0 |
+|---|---|---|---|---|
+| Commit | the commit that adds run 33's record (flow, design and constraint files as at 2e356f9) | 49f285f (flow, design and constraint files as at 7a6ec66) | fb6baff (flow and design files as at 09d9296) | b45ffb4 |
+| Run of record | run 33, `make signoff` from an empty build folder at 2e356f9, SIGNOFF PASS, 28 checks, every flow database equal to run 31's | run 31, `make signoff` from an empty build folder at 7a6ec66, SIGNOFF PASS, 28 checks | run 26, `make signoff` from an empty build folder, SIGNOFF PASS, 28 checks, every figure equal to run 25's at 09d9296 | run 22, `make signoff` from an empty build folder, SIGNOFF PASS, 28 checks |
+| Release bars | `make release` on run 33's final database, SIGNOFF PASS, 29 checks, record 24 of 24 figures equal to that run's `runs/signoff.csv` | `make release` on run 31's final database, SIGNOFF PASS, 29 checks, record 24 of 24 figures equal to that run's `runs/signoff.csv` | `make release` on run 26's final database, SIGNOFF PASS, 29 checks, record 24 of 24 figures equal to that run's `runs/signoff.csv` | `make release` on run 22's final database, SIGNOFF PASS, 29 checks, figures equal to `runs/signoff.csv` |
+| Open | SRAM clock advance at FF, 15.6 ps against 30 ps (own clock check, `signoff/pending`) | SRAM clock advance at FF, 15.6 ps against 30 ps (own clock check, `signoff/pending`) | SRAM clock advance at FF, 6.2 ps against 30 ps | SRAM clock advance at FF, 5.8 ps against 30 ps |
+| Views | rebuilt by `make signoff` from the final database, read by `make handoff-check` with no failure, pin-order file equal to the layout's pins (run 33) | rebuilt by `make signoff` from the final database, read by `make handoff-check` with no failure, pin-order file equal to the layout's pins (run 31) | rebuilt by `make signoff` from the final database, read by `make handoff-check` with no failure (run 26) | `make handoff` from a clean checkout, read by `make handoff-check` with no failure (run 22) |
 
-Main differs from release 1.2 in the interface's rule for overlapping
-resets, the status bench's third run, the reset simulation's release orders
-and STATUS read, and the run of that simulation in `make ci`. Its RTL,
-constraints and flow are those of release 1.2, so release 1.2's layout and
-figures hold for it.
+Release 1.3 differs from release 1.2 in the interface's rule for
+overlapping resets and its statement of STATUS after power-up, the status
+bench's third run, the reset simulation's release orders and STATUS read,
+and the run of that simulation in `make ci`. Its RTL, constraints and flow
+are those of release 1.2, and its layout is the same.
 
 Release 1.2 differs from release 1.1 in the status path RTL, the second
 bench, the capture constraint on `scan_en`, the IR drop judged at SS, the
@@ -293,5 +283,5 @@ The block is not signed off as a whole while the SRAM advance stands. In
 every release some macros' clocks lead their registers by less than the
 plan's 30 ps at FF, so the hold of their input pins rests on the ECO's hold
 cells instead of the clock lead. Sign-off timed that hold at FF in every
-mode, and the least slack was +16.4 ps in release 1.2, +8.8 ps in release
-1.1 and +10.9 ps in release 1.0, all estimates (section 1).
+mode, and the least slack was +16.4 ps in releases 1.3 and 1.2, +8.8 ps
+in release 1.1 and +10.9 ps in release 1.0, all estimates (section 1).
