@@ -724,8 +724,8 @@ at six pins of two nets that the post-route ECO made, and the ECO now cuts
 each net that its setup session makes or edits to 80 um. The advance at FF
 is still open in release 1.2, at 15.6 ps at bank 4 in ``func``.
 
-Release 1.3 is the commit that adds the record of run 33, with the flow,
-design and constraint files of commit 2e356f9. It keeps the RTL, constraints and flow of release
+Release 1.3 is commit e210af2, with the flow, design and constraint files
+of commit 2e356f9. It keeps the RTL, constraints and flow of release
 1.2, and states in the interface that a core reset inside an APB reset
 clears tables_valid (interface section 10.2), with the status bench and
 the four-state reset simulation checking it. Its run of record, run 33,
