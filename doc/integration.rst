@@ -294,7 +294,7 @@ Write, read         none refused, the command waits for one cycle with  the word
 Initialize          none refused, one row in each cycle with            all 2,048 slots have been written, 2,048
                     ``key_valid`` at 0                                  cycles with the input idle
 MBIST start         refused, dropped and counted in REFUSED_KEYS from   the run has ended and keys are accepted
-                    the cycle the command reaches the core              again
+                    the cycle in which the command acts                 again
 Clear counters      none refused                                        the core has cleared the counters
 =================== =================================================== ===========================================
 

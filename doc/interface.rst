@@ -360,8 +360,8 @@ Bit   Name              Meaning
 4     core_in_reset     The core is in reset, as seen from the APB side
 ===== ================= ================================================================
 
-A core reset that overlaps an APB reset also clears tables_valid (section
-10.2). tables_valid, mbist_done and mbist_pass may lag the core by a few
+A core reset that overlaps an APB reset also clears tables_valid, as
+section 10.2 gives. tables_valid, mbist_done and mbist_pass may lag the core by a few
 ``pclk`` cycles while busy is 1. A read that shows busy 0 shows them as
 they stand after the command or the reset.
 
@@ -452,13 +452,15 @@ command is in progress at a time, because every write to COMMAND, TABLE,
 ADDRESS or DATAn while busy is refused with ``apb_slverr``. Reads are always
 allowed, so STATUS can be polled.
 
-A command reaches the core at the third or fourth ``clk`` edge after the
+A command reaches the core at the fourth or fifth ``clk`` edge after the
 ``pclk`` edge that ends its COMMAND write, as the request synchronizer
-resolves. Initialize and MBIST start are acknowledged to the APB side when
-they start in the core. From then on busy follows the core's running flag,
-without a gap, until the run ends. Every STATUS read that starts 8 ``pclk``
-cycles or more after a command has ended in the core shows busy 0, and once
-busy has read 0 it stays 0 until the next COMMAND write.
+resolves, and acts from the cycle that follows that edge. Initialize and
+MBIST start are acknowledged to the APB side when they start in the core.
+From then on busy follows the core's running flag, without a gap, until the
+run ends. Every STATUS read that starts 8 ``pclk`` cycles or more after a
+command has ended in the core, and 5 ``pclk`` cycles or more after presetn
+rises, shows busy 0. Once busy has read 0 it stays 0 until the next COMMAND
+write.
 
 After a clear counters command, the counters read 0 (or count events that
 came after the clear) from 1 us after busy falls.
@@ -479,8 +481,8 @@ Initialization also uses empty slots, one per row, so it refuses no key.
 Slot ``a`` (0 to 2047) writes the all-zero word at row ``a`` modulo the depth
 of every table. With the input idle it takes 2,048 cycles.
 
-MBIST needs every macro. From the cycle the command reaches the core, keys
-are refused: a refused key is dropped, gives no result and is counted in
+MBIST needs every macro. From the cycle in which the command acts (section
+8.2), keys are refused: a refused key is dropped, gives no result and is counted in
 REFUSED_KEYS. Keys accepted before that cycle complete normally. The March
 C- run's length is given with MBIST_CYCLES in section 6.3, and the
 specification's limit is 25,000 cycles.
@@ -513,8 +515,8 @@ testbench accepts either.
        the old word or zero, zero once that row's slot has passed. After busy
        falls every lookup misses.
    * - MBIST start and the lookups around it
-     - Keys accepted before the command reached the core give correct
-       results. Later keys are refused and counted until the run has ended.
+     - Keys accepted before the command acts give correct results. Later
+       keys are refused and counted until the run has ended.
    * - A command while busy, including during initialization or MBIST
      - ``apb_slverr``, no effect. The running command is unaffected.
    * - A write or read posted while keys never pause
@@ -544,7 +546,8 @@ Reset               Clears                                                      
                     and results, counters, FIRST_ERROR                                    tables_valid unless a run is aborted
 ``presetn`` alone   TABLE, ADDRESS, DATAn, READ_DATA, tables_valid, any command not yet   Table contents, counters, FIRST_ERROR, MBIST results,
                     launched                                                              a running initialization or MBIST run
-Both                Everything listed under either reset                                  Table contents
+Both                Everything listed under either reset, with tables_valid as in         Table contents
+                    section 10.2
 =================== ===================================================================== =======================================================
 
 Either reset also clears both sides of every crossing between the domains,
@@ -553,8 +556,9 @@ command can start from a state left from before it.
 
 Each reset must be held for at least 8 ``pclk`` cycles (80 ns). The two
 resets may overlap in any way and be released in either order. While they
-overlap, the block clears everything listed under either reset (section
-10.2).
+overlap, the block clears everything listed under either reset, except that
+an overlap shorter than section 10.2 gives may leave tables_valid as it
+was.
 
 At power-up both resets are low together. Once both have risen, in either
 order, STATUS reads 0, and ``res_valid``, ``res_hit``, ``res_error``,

@@ -667,7 +667,7 @@ path, and the BIST compare loads every read data bit, so both are present in
 the functional timing from the first placement.
 
 The engine takes the macros only when no lookup needs them. From the cycle
-the command reaches the core, keys are refused and counted. The control
+in which the command acts, keys are refused and counted. The control
 waits at least 8 cycles, so that the last accepted key has passed its bank
 read, before raising the collar select. After done it drops the select and
 waits 4 cycles before keys are accepted again. Keys accepted before the

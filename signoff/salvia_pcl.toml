@@ -12,9 +12,10 @@ design  = "design.json"
 
 # The design's own bench is set in design.json. This second bench reads STATUS
 # around the resets (interface 6.1, 8.2 and 10.2): presetn over the end of an
-# Initialize, presetn or rst_n against Initialize and MBIST runs, and rst_n
-# inside an APB reset in which an Initialize ended, judging busy,
-# tables_valid and the MBIST flags in every read.
+# Initialize, presetn or rst_n against Initialize and MBIST runs, rst_n
+# inside an APB reset in which an Initialize ended, and the fall of busy
+# after a run's end and after presetn rises, judging busy, tables_valid and
+# the MBIST flags in every read.
 [[extra_bench]]
 top       = "salvia_pcl_status_tb"
 files     = ["tb/salvia_pcl_fault_pkg.sv",
@@ -24,7 +25,8 @@ files     = ["tb/salvia_pcl_fault_pkg.sv",
              "tb/salvia_pcl_status_tb.sv"]
 plusargs  = ["+test=initialize_under_apb_reset",
              "+test=status_after_reset",
-             "+test=core_reset_in_apb_reset"]
+             "+test=core_reset_in_apb_reset",
+             "+test=busy_after_end"]
 timescale = "1ns/1ps"
 
 # -----------------------------------------------------------------------------

@@ -37,9 +37,23 @@ module salvia_pcl_status_tb;
   localparam logic [2:0]  OP_MBIST      = 3'd4;
 
   // Initialize with the input idle: 2,048 slots, one a cycle, after the
-  // command has crossed to clk (section 8.4). The run's end is taken as this
-  // many clk cycles after the edge that ends the COMMAND write.
+  // command has crossed to clk (section 8.4). The scenarios place the resets
+  // from this nominal end, in clk cycles after the edge that ends the COMMAND
+  // write.
   localparam int          INIT_END_CYCLES = 2050;
+
+  // The command acts from the cycle after the fourth or fifth clk edge after
+  // that edge (8.2), its 2,048 slots follow back to back, and the last one
+  // completes LATENCY edges later. So the run ends at clk edge 2,062 or
+  // 2,063, and the checks take the end between these bounds.
+  localparam int          SLOTS           = 2048;
+  localparam int          ACT_EDGE_FIRST  = 4;
+  localparam int          ACT_EDGE_LAST   = 5;
+
+  // busy reads 0 in a read that starts this many pclk cycles after the end
+  // of a command in the core, and this many after presetn rises (8.2).
+  localparam int          BUSY_END_CYCLES  = 8;
+  localparam int          BUSY_RISE_CYCLES = 5;
 
   // ===========================================================================
   // Clocks
@@ -271,9 +285,11 @@ module salvia_pcl_status_tb;
 
   // Setup phase from a falling pclk edge, access phase from the next. The
   // driver reads the outputs at falling edges. Each transfer reports the
-  // rising edge at which apb_ready rose (the edge that registered the read
-  // data) and the edge that ended it.
+  // rising edge that began its setup cycle, the rising edge at which
+  // apb_ready rose (the edge that registered the read data) and the edge that
+  // ended it.
   int      apb_waits       = 0;
+  realtime apb_start_edge  = 0.0;
   realtime apb_ready_edge  = 0.0;
   realtime apb_end_edge    = 0.0;
 
@@ -286,6 +302,7 @@ module salvia_pcl_status_tb;
       kind = "write";
     end
     @(negedge pclk);
+    apb_start_edge = pclk_rise_time;
     apb_sel    = 1'b1;
     apb_enable = 1'b0;
     apb_write  = write;
@@ -347,6 +364,7 @@ module salvia_pcl_status_tb;
   realtime command_edge        = 0.0;   // the edge that ended the last COMMAND write
 
   typedef struct {
+    realtime     start_time;
     realtime     edge_time;
     logic [31:0] value;
   } status_read_t;
@@ -358,8 +376,9 @@ module salvia_pcl_status_tb;
 
     reg_read(REG_STATUS, status, waits_allowed);
     status_reads++;
-    entry.edge_time = apb_ready_edge;
-    entry.value     = status;
+    entry.start_time = apb_start_edge;
+    entry.edge_time  = apb_ready_edge;
+    entry.value      = status;
     reads.push_back(entry);
 
     if (status[31:5] != '0) begin
@@ -390,6 +409,43 @@ module salvia_pcl_status_tb;
                        reads[i].value, reads[i].edge_time, run_end - reads[i].edge_time, what));
       end
     end
+  endfunction
+
+  // Reads that start BUSY_END_CYCLES after the run's latest end and
+  // BUSY_RISE_CYCLES after presetn's last rise must show busy 0 (8.2).
+  // Returns the margin, the least time from the start of a read that showed
+  // busy 1 to that bound.
+  function automatic real busy_clears(realtime run_end, int first_read, string what);
+    realtime bound;
+    real     margin;
+
+    bound = run_end + BUSY_END_CYCLES * PCLK_PERIOD;
+    if (presetn_rise_time + BUSY_RISE_CYCLES * PCLK_PERIOD > bound) begin
+      bound = presetn_rise_time + BUSY_RISE_CYCLES * PCLK_PERIOD;
+    end
+    margin = 1.0e9;
+    for (int i = first_read; i < reads.size(); i++) begin
+      if (!reads[i].value[BUSY] || reads[i].value[CORE_IN_RESET]) begin
+        continue;
+      end
+      if (bound - reads[i].start_time < margin) begin
+        margin = bound - reads[i].start_time;
+      end
+      if (reads[i].start_time >= bound) begin
+        fail($sformatf("STATUS 0x%02x in a read started at %0.3f ns, %0.1f ns after the %s ended and %0.1f ns after presetn rose: busy 1",
+                       reads[i].value, reads[i].start_time, reads[i].start_time - run_end, what,
+                       reads[i].start_time - presetn_rise_time));
+      end
+    end
+    return margin;
+  endfunction
+
+  function automatic realtime initialize_end_earliest();
+    return command_edge + (ACT_EDGE_FIRST - 1 + SLOTS + LATENCY) * clk_period;
+  endfunction
+
+  function automatic realtime initialize_end_latest();
+    return command_edge + (ACT_EDGE_LAST + SLOTS + LATENCY) * clk_period;
   endfunction
 
   function automatic string history(int first_read);
@@ -438,14 +494,18 @@ module salvia_pcl_status_tb;
 
   task automatic initialize_plain();
     logic [31:0] status;
+    int          first;
 
     post(OP_INITIALIZE);
     expect_tables_valid = 1'b1;
+    first = reads.size();
     status_read(status);
     if (!status[BUSY]) begin
       fail($sformatf("STATUS 0x%02x in the transfer after COMMAND 3: busy 0", status));
     end
     wait_idle(6000.0, status);
+    busy_until(initialize_end_earliest(), first, "Initialize");
+    void'(busy_clears(initialize_end_latest(), first, "Initialize"));
   endtask
 
   task automatic table_write(input logic [5:0] code, input logic [10:0] row, input logic [31:0] data);
@@ -527,7 +587,8 @@ module salvia_pcl_status_tb;
       for (int i = 0; i < 20; i++) begin
         status_read(status, i == 0 ? 8 : 0);
       end
-      busy_until(run_end - 2.0 * clk_period, first, "Initialize");
+      busy_until(initialize_end_earliest(), first, "Initialize");
+      void'(busy_clears(initialize_end_latest(), first, "Initialize"));
       if (status != 32'h02) begin
         fail($sformatf("STATUS 0x%02x in the 20th read after presetn rose, expected 0x02", status));
       end
@@ -724,7 +785,8 @@ module salvia_pcl_status_tb;
       for (int i = 0; i < 16; i++) begin
         status_read(status, i == 0 ? 8 : 0);
       end
-      busy_until(run_end - 2.0 * clk_period, first, "Initialize");
+      busy_until(initialize_end_earliest(), first, "Initialize");
+      void'(busy_clears(initialize_end_latest(), first, "Initialize"));
       if (status != {28'd0, expect_mbist_pass, expect_mbist_done, 2'b10}) begin
         fail($sformatf("STATUS 0x%02x in the 16th read after presetn rose", status));
       end
@@ -778,6 +840,9 @@ module salvia_pcl_status_tb;
     while (status[BUSY] && $realtime < run_end + 2000.0) begin
       status_read(status);
     end
+    // The run ends at the edge before the one that samples the first
+    // accepted key.
+    void'(busy_clears(run_end - clk_period, first, "MBIST run"));
     if (status != {28'd0, 4'b1100}) begin
       fail($sformatf("STATUS 0x%02x after the MBIST run, expected 0x0C", status));
     end
@@ -912,6 +977,106 @@ module salvia_pcl_status_tb;
   endtask
 
   // ===========================================================================
+  // Test 4: busy_after_end
+  // ===========================================================================
+
+  // Keys fill every cycle up to clk edge hold after the COMMAND write of an
+  // Initialize, so its first slot takes the cycle after that edge and the run
+  // ends exactly SLOTS + LATENCY edges later. Stepping hold moves the end
+  // against the pclk edges and the status snapshots.
+  task automatic initialize_held(input int hold, output realtime run_end);
+    post(OP_INITIALIZE);
+    expect_tables_valid = 1'b1;
+    keys_on = 1'b1;
+    repeat (hold) @(posedge clk);
+    keys_on = 1'b0;
+    run_end = $realtime + (SLOTS + LATENCY) * clk_period;
+  endtask
+
+  // STATUS polled back to back over the end of each run.
+  task automatic busy_after_end_polled();
+    logic [31:0] status;
+    realtime     run_end;
+    int          first;
+    real         margin;
+    real         least;
+
+    least = 1.0e9;
+    for (int hold = ACT_EDGE_LAST; hold < ACT_EDGE_LAST + 30; hold++) begin
+      scenario = $sformatf("F Initialize polled, first slot after edge %0d", hold);
+      initialize_held(hold, run_end);
+      first = reads.size();
+      wait_until(run_end - 40.0 * clk_period);
+      wait_idle(400.0, status);
+      for (int i = 0; i < 3; i++) begin
+        status_read(status);
+      end
+      busy_until(run_end, first, "Initialize");
+      margin = busy_clears(run_end, first, "Initialize");
+      if (status != {28'd0, expect_mbist_pass, expect_mbist_done, 2'b10}) begin
+        fail($sformatf("STATUS 0x%02x after the Initialize", status));
+      end
+      if (margin < least) begin
+        least = margin;
+      end
+      note($sformatf("end %0.3f ns, margin %0.1f ns, reads%s", run_end, margin, history(first)));
+    end
+    scenario = "F summary";
+    note($sformatf("least margin %0.1f ns to the bound of %0d pclk cycles after the end", least,
+                   BUSY_END_CYCLES));
+  endtask
+
+  // presetn low 80 ns and released from 65 ns before to 74 ns after the end,
+  // in steps that walk the release across the pclk and clk edges. The reads
+  // start every second pclk cycle once the APB side is out of reset, on
+  // either parity.
+  task automatic busy_after_end_reset();
+    logic [31:0] status;
+    realtime     run_end;
+    realtime     rise;
+    int          first;
+    real         margin;
+    real         least;
+    real         offset;
+
+    least = 1.0e9;
+    for (int n = 0; n < 136; n++) begin
+      offset   = -65.0 + 1.03 * n;
+      scenario = $sformatf("G Initialize, presetn released %0.2f ns from the end", offset);
+      initialize_held(ACT_EDGE_LAST + (7 * n) % 30, run_end);
+      rise = run_end + offset;
+      wait_until(rise - 80.0);
+      drive_presetn(1'b0);
+      wait_until(rise);
+      drive_presetn(1'b1);
+      wait_until(rise + (3 + n % 2) * PCLK_PERIOD);
+      first = reads.size();
+      for (int i = 0; i < 14; i++) begin
+        status_read(status);
+      end
+      margin = busy_clears(run_end, first, "Initialize");
+      if (status != {28'd0, expect_mbist_pass, expect_mbist_done, 2'b10}) begin
+        fail($sformatf("STATUS 0x%02x in the 14th read after presetn rose", status));
+      end
+      if (margin < least) begin
+        least = margin;
+      end
+      note($sformatf("end %0.3f ns, presetn rose %0.3f ns, first read started %0.3f ns, margin %0.1f ns, reads%s",
+                     run_end, presetn_rise_time, reads[first].start_time, margin, history(first)));
+    end
+    scenario = "G summary";
+    note($sformatf("least margin %0.1f ns to the bound of %0d pclk cycles after the end and %0d after presetn rises",
+                   least, BUSY_END_CYCLES, BUSY_RISE_CYCLES));
+  endtask
+
+  task automatic busy_after_end();
+    scenario = "setup";
+    initialize_plain();
+    busy_after_end_polled();
+    busy_after_end_reset();
+  endtask
+
+  // ===========================================================================
   // Main and watchdog
   // ===========================================================================
 
@@ -921,7 +1086,8 @@ module salvia_pcl_status_tb;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "status_after_reset";
     end
-    limit_ns = test_name == "status_after_reset" ? 800_000.0 : 60_000.0;
+    limit_ns = test_name == "status_after_reset" ? 800_000.0 :
+               test_name == "busy_after_end"     ? 600_000.0 : 60_000.0;
     #(limit_ns);
     scenario = "watchdog";
     fail($sformatf("the run passed %0.0f ns", limit_ns));
@@ -940,6 +1106,7 @@ module salvia_pcl_status_tb;
       "initialize_under_apb_reset": initialize_under_apb_reset();
       "status_after_reset":         status_after_reset();
       "core_reset_in_apb_reset":    core_reset_in_apb_reset();
+      "busy_after_end":             busy_after_end();
       default: begin
         fail($sformatf("unknown +test=%s", test_name));
       end
