@@ -709,6 +709,14 @@ def main():
              "R1": collar_state(patterns.random_load(), 1, False),
              "B": collar_state(patterns.random_load(), 1, True)}
     functional = collar_state(patterns.random_load(), 0, False)
+    # Every slot flag of the functional base is 0, because a table in front
+    # of a valid slot takes the slot's address, and the flips of its lookup
+    # address registers would then reach nothing. S_m adds the slot.
+    slot_flags = [flop for base, flop in bare.items() if re.match(r"^u_lookup\.slot_valid_\d+$", base)]
+    if not slot_flags:
+        fail("no slot flag u_lookup.slot_valid_N is among the flops", 2)
+    for flop in slot_flags:
+        functional[flop_index[flop]] = 0
     # The table macros take the slot's address only when the slot is valid
     # and names their table (rtl/salvia_pcl_lookup.sv, TABLE_*), so each gets
     # a second functional base S_m with such a slot, flipped bit by bit. Their
