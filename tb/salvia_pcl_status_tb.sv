@@ -892,15 +892,18 @@ module salvia_pcl_status_tb;
   // presetn rises (10.2). rst_n aborts nothing, but the two resets overlap,
   // so tables_valid reads 0 once both have risen. With rst_n_first set,
   // rst_n is low 100 ns and rises before presetn. Otherwise presetn rises
-  // overlap_ns after rst_n falls, and rst_n 100 ns after its fall.
-  task automatic overlap_after_initialize(input bit rst_n_first, input real overlap_ns);
+  // overlap_ns after rst_n falls, and rst_n 100 ns after its fall. shift_ns
+  // moves the fall against the pclk edges.
+  task automatic overlap_after_initialize(input bit rst_n_first, input real overlap_ns,
+                                          input real shift_ns = 0.0);
     logic [31:0] status;
     int          first;
     realtime     run_end;
     if (rst_n_first) begin
       scenario = "E Initialize under presetn, rst_n pulse inside it";
     end else begin
-      scenario = $sformatf("E Initialize under presetn, rst_n falls %0.0f ns before presetn rises", overlap_ns);
+      scenario = $sformatf("E Initialize under presetn, rst_n falls %0.1f ns before presetn rises, shift %0.1f ns",
+                           overlap_ns, shift_ns);
     end
     post(OP_INITIALIZE);
     run_end = command_edge + INIT_END_CYCLES * clk_period;
@@ -912,7 +915,7 @@ module salvia_pcl_status_tb;
 
     wait_until(run_end - 178.0 * clk_period);
     drive_presetn(1'b0);
-    wait_until(run_end + 344.0 * clk_period);
+    wait_until(run_end + 344.0 * clk_period + shift_ns);
     drive_rst_n(1'b0);
     if (rst_n_first) begin
       #(100.0);
@@ -968,12 +971,22 @@ module salvia_pcl_status_tb;
   endtask
 
   task automatic core_reset_in_apb_reset();
+    real overlap_cycles [] = '{3.0, 3.5, 4.0, 5.0, 6.0, 8.0, 12.0};
+
     scenario = "setup";
     initialize_plain();
     apb_reset_after_initialize();
     overlap_after_initialize(1'b1, 0.0);
     overlap_after_initialize(1'b0, 20.0);
     overlap_after_initialize(1'b0, 3.0 * clk_period);
+
+    // Overlaps from the 3 clk cycles of 10.2 up, each at eight points of
+    // the pclk period.
+    foreach (overlap_cycles[n]) begin
+      for (int shift = 0; shift < 8; shift++) begin
+        overlap_after_initialize(1'b0, overlap_cycles[n] * clk_period, 1.3 * shift);
+      end
+    end
   endtask
 
   // ===========================================================================
@@ -1087,7 +1100,8 @@ module salvia_pcl_status_tb;
       test_name = "status_after_reset";
     end
     limit_ns = test_name == "status_after_reset" ? 800_000.0 :
-               test_name == "busy_after_end"     ? 600_000.0 : 60_000.0;
+               test_name == "busy_after_end"     ? 600_000.0 :
+               test_name == "core_reset_in_apb_reset" ? 400_000.0 : 60_000.0;
     #(limit_ns);
     scenario = "watchdog";
     fail($sformatf("the run passed %0.0f ns", limit_ns));
