@@ -15,10 +15,10 @@ floorplan and clocking in the Salvia-PCL specification.
 
 This datasheet gives what chip integration needs to place, connect, time,
 feed and test the block. The clock, power and hand-off view figures come
-from run 33, the run of record of release 1.3, which passed sign-off from
-an empty build folder at commit 2e356f9. Its databases and views equal
-those of run 31, the run of record of release 1.2, apart from write
-times.
+from run 35, the run of record of release 1.4, which built every database
+from an empty build folder at commit 4166ad7 and passed sign-off at
+commit de8ff7f. Its databases and views equal those of runs 31 and 33,
+the runs of record of releases 1.2 and 1.3, apart from write times.
 The pin and scan chain figures come from run 11 (commit 9edb149), and the
 method of reading the views from run 14.
 
@@ -153,7 +153,7 @@ so every chain shifts and captures on ``clk``.
 The block is timed with 30 ps of setup and 10 ps of hold uncertainty on
 both clocks in every mode, and with 5% on-chip variation on cells and wires
 and 10% on the SRAM macros. The mean insertion delay of ``clk`` at the slow
-corner was 346.1 ps in run 33, with 39.4 ps from the earliest to the latest
+corner was 346.1 ps in run 35, with 39.4 ps from the earliest to the latest
 register, as measured by the project's clock script.
 
 3.2 Resets
@@ -250,7 +250,7 @@ worst offsets along with the centred array. A sparser bump map must repeat
 the analysis, because the bank array draws about twice the block's mean
 power density.
 
-The static drop of run 33 is given in the next table for each rail
+The static drop of run 35 is given in the next table for each rail
 against the specification's 3%, with the power of each mode's run. ``make
 signoff`` fails on a rail over 3% in any of these eight analyses.
 
@@ -544,7 +544,7 @@ that the shift and capture paths get hold repair with the functional ones.
 ``build/flow/handoff/``, and builds every stage first where needed. Each
 Liberty view is written in an OpenROAD session of its own, from the
 ``func`` constraints with propagated clocks and without the ports' driving
-cell. The views, made by run 33 from its final database, are listed in the
+cell. The views, made by run 35 from its final database, are listed in the
 next table.
 
 =============== ==================================== ==============================================
@@ -589,14 +589,14 @@ corners loaded it takes those paths from the first view read. The views
 have no arcs for the test ports, which the ``func`` constraints hold, and
 the scan chain order of section 6.2 is not among them.
 
-Run 33 ran ``make handoff`` and ``make handoff-check`` as part of ``make
+Run 35 ran ``make handoff`` and ``make handoff-check`` as part of ``make
 signoff``, and the check passed with no failure. Its layout passed DRC and
 LVS at sign-off, and the check compares only the GDS's top cell and size
 with the abstract.
 
 From commit ba58ae5 on, the layout carries groups of spare cells for a
 metal-only change, which the specification's section 5.5 lists, 47 groups
-with 376 cells in all in run 33. Their instance names begin with
+with 376 cells in all in run 35. Their instance names begin with
 ``spare_``. Their inputs are tied low and their outputs are open, so the
 netlist and Liberty views time nothing through them, and the spare
 registers are on no clock and no scan chain. Run 22's views predate them,

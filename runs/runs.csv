@@ -39,3 +39,6 @@ synth,,,,,,5871.0,022e12a
 4_cts,-1.1,-1.2,-57.3,,,,2e356f9
 5_1_global_route,-0.5,-0.5,-80.4,0,,,2e356f9
 5_eco,7.8,,16.4,0,0,7128.0,2e356f9
+4_cts,-1.1,-1.2,-57.3,,,,4166ad7
+5_1_global_route,-0.5,-0.5,-80.4,0,,,4166ad7
+5_eco,7.8,,16.4,0,0,7128.0,4166ad7

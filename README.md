@@ -10,7 +10,7 @@ memory BIST, 16 scan chains, and tables loaded and tested over APB.
 
 ![Layout of salvia_pcl](runs/salvia_pcl_layout.png)
 
-The picture shows the placement of run 33 (commit 2e356f9) after its ECO
+The picture shows the placement of run 35 (commit de8ff7f) after its ECO
 and before fill, drawn by the flow's picture script at 3 pixels
 per um. Macros are slate blue with their pin edge in orange, and standard
 cells are shaded by density in 2 um bins, from pale where rows are sparse to
@@ -24,33 +24,27 @@ APB, test, clocks and resets on the south.
 
 ## 1. Status
 
-Release 1.3 is the current release, commit e210af2 with run 33 as its run
-of record (section 5). Its RTL, constraints and flow are those of release 1.2
+Release 1.4 is the current release, with run 35 as its run of record
+(section 5). Its RTL, constraints and flow are those of release 1.2
 (commit 7a6ec66), which carries the one RTL change since the freeze
-(commit dcd3c0b, plan section 11). Release 1.3 corrects the interface
-document where it disagreed with the block, and adds the checks that hold
-the block to it.
+(commit dcd3c0b, plan section 11). Releases 1.3 and 1.4 correct the
+interface document where it disagreed with the block, and add the checks
+that hold the block to it.
 
-A core reset inside an APB reset clears tables_valid, also when an
-initialization completed earlier in that APB reset (interface section
-10.2). The block cannot keep the flag there and still read 0 after
-power-up, because the two resets at power-up leave the registers in
-whatever state they started in, and that state may be the one such an
-initialization leaves. A copy of the RTL that keeps the flag read STATUS
-0x02 after power-on from the all-ones start, and tables_valid X in the
-four-state reset simulation (run 32). Commit 40f0e7a states the rule in
-the interface, adds a run for it to the status bench, and reads STATUS in
-the four-state simulation after the resets rise in three orders.
+Interface section 10.2 gives what STATUS.tables_valid reads when a core
+reset overlaps an APB reset.
 
-Run 33 (`runs/33_run_of_record.rst`), `make signoff` from an empty build
-folder at commit 2e356f9, ended SIGNOFF PASS with 28 checks passed, and
+Run 35 (`runs/35_run_of_record.rst`) ran `make signoff` from an empty
+build folder at commit 4166ad7 and then at commit de8ff7f in the same
+checkout, which changed only the status bench and the scan capture
+simulation. It ended SIGNOFF PASS with 28 checks passed, and
 `make release` then passed on its final database. Every flow database of
-run 33 is byte for byte that of run 31, the run of record of release 1.2,
-and every sign-off figure equals that run's.
+run 35 is byte for byte that of runs 31 and 33, and every sign-off figure
+equals theirs.
 
 The SRAM clock advance at FF stays open, 15.6 ps at bank 4 in `func`
-against the plan's 30 ps (14.4 to 27.1 ps over the four modes). It stands
-in `signoff/pending` (section 4), and the sign-off command does not
+against the plan's 30 ps (14.4 to 27.1 ps over the four modes, run 35).
+It stands in `signoff/pending` (section 4), and the sign-off command does not
 measure it, so `make signoff` ends with exit status 2 on the own clock
 check although sign-off passed. The block is therefore not signed off as a
 whole.
@@ -60,48 +54,49 @@ figure, the run that produced it and the commit of that run.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Lookups per microsecond | 1000 | 1000 | run 33, bench `+test=workload` | 2e356f9 |
-| Latency, input valid to result | at most 11 cycles | 10 | run 33, bench `+test=workload` | 2e356f9 |
-| MBIST run time | at most 25,000 cycles | 20,488 (20,720 from COMMAND to idle) | run 33, bench `+test=mbist` | 2e356f9 |
-| MBIST on all 22 macros | every pass flag | pass, one stuck bit per macro type fails exactly its macro | run 33, bench and gate-level `+test=mbist` | 2e356f9 |
-| STATUS around the resets | interface 6.1, 8.2, 10.2 | pass, 3 runs, 8 and 33 reset points, the idle cases and 4 overlap cases; the first two fail on release 1.1's RTL | run 33, status bench | 2e356f9 |
-| Line and branch coverage | 90% | 99.8% and 99.7% (99.5% and 99.4% by the design's own bench alone) | run 33 | 2e356f9 |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | run 33 | 2e356f9 |
-| Utilization | 56% at freeze | 55.9% at freeze, 57.9% routed | floorplan, run 33 | b1759a3, 2e356f9 |
-| Scan chains | 16, at most 700, within 2% | 16 of 250 or 251, 0.4% apart | run 33 | 2e356f9 |
-| Setup WNS at SS, func and mbist | 0 ps | +7.8 ps and +24.6 ps (estimate) | run 33 | 2e356f9 |
-| Hold WNS, every mode at SS, TT and FF | 0 ps | +16.4 ps at FF (estimate) | run 33 | 2e356f9 |
-| Slew, capacitance, port buffers | Liberty's and the SDC's | pass, worst slew 287.0 ps at SS against 320 ps | run 33 | 2e356f9 |
-| Clock-pin slew at TT | 60 ps | 27.7 ps | run 33 | 2e356f9 |
-| Router faults, DRC and LVS | none | 0, 0, pass | run 33 | 2e356f9 |
-| Gate-level simulation, equivalence, crossings | every run and point | pass | run 33 | 2e356f9 |
-| Static IR drop, func and mbist, SS, bumps centred | 3% per rail | VDD 1.77% and 1.73%, VSS 1.16% and 1.15% (estimate) | run 33 | 2e356f9 |
-| Static IR drop, func and mbist, SS, worst bump offset | 3% per rail | VDD 2.62% and 2.60%, VSS 1.66% and 1.61% (estimate) | run 33 | 2e356f9 |
-| Static IR drop, func and mbist, TT, bumps centred | 3% per rail | VDD 1.52% and 1.47%, VSS 0.99% and 0.94% (estimate) | run 33 | 2e356f9 |
-| Static IR drop, func and mbist, TT, worst bump offset | 3% per rail | VDD 2.15% and 2.14%, VSS 1.44% and 1.38% (estimate) | run 33 | 2e356f9 |
-| Power, workload | 120 to 150 mW expected | 121.9 mW (estimate) | run 33 | 2e356f9 |
-| Scan shift through every chain, final netlist | 16 chains | pass, 4,008 flops | run 33 | 2e356f9 |
-| Scan capture through every macro bypass, final netlist | 22 macros | pass, 4,384 of 4,384 bank and 444 of 491 table input bits seen | run 33 | 2e356f9 |
-| Four-state reset simulation | no unknown control output, STATUS 0 | pass, resets released in three orders, 2,000 samples and one STATUS read each | run 33 | 2e356f9 |
-| SLVT share | at most 25% of cells | 0.1% | run 33 | 2e356f9 |
-| Spare cells | every logic region | 47 groups, 376 cells, 43.2 um2, nearest 8.3 to 58.1 um | run 33 | 2e356f9 |
-| Clock skew and insertion at SS | plan's 60 and 350 ps | 39.4 ps, 346.1 ps | run 33 | 2e356f9 |
-| SRAM clock advance, SS and FF | plan's 30 to 175 ps | SS 66.4 to 156.0 ps; FF 15.6 ps at bank 4 in `func`, 14.4 to 27.1 ps over the modes (open) | run 33 | 2e356f9 |
+| Lookups per microsecond | 1000 | 1000 | run 35, bench `+test=workload` | de8ff7f |
+| Latency, input valid to result | at most 11 cycles | 10 | run 35, bench `+test=workload` | de8ff7f |
+| MBIST run time | at most 25,000 cycles | 20,488 (20,720 from COMMAND to idle) | run 35, bench `+test=mbist` | de8ff7f |
+| MBIST on all 22 macros | every pass flag | pass, one stuck bit per macro type fails exactly its macro | run 35, bench and gate-level `+test=mbist` | de8ff7f |
+| STATUS around the resets | interface 6.1, 8.2, 10.2 | pass, 4 runs, 8 and 33 reset points, the idle cases, 60 overlap cases and 166 ends of an Initialize, least margin 10.4 ns to the busy bounds of 8.2 | run 35, status bench | de8ff7f |
+| Line and branch coverage | 90% | 99.8% and 99.7% (99.5% and 99.4% by the design's own bench alone) | run 35 | de8ff7f |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | run 35 | de8ff7f |
+| Utilization | 56% at freeze | 55.9% at freeze, 57.9% routed | floorplan, run 35 | b1759a3, de8ff7f |
+| Scan chains | 16, at most 700, within 2% | 16 of 250 or 251, 0.4% apart | run 35 | de8ff7f |
+| Setup WNS at SS, func and mbist | 0 ps | +7.8 ps and +24.6 ps (estimate) | run 35 | de8ff7f |
+| Hold WNS, every mode at SS, TT and FF | 0 ps | +16.4 ps at FF (estimate) | run 35 | de8ff7f |
+| Slew, capacitance, port buffers | Liberty's and the SDC's | pass, worst slew 287.0 ps at SS against 320 ps | run 35 | de8ff7f |
+| Clock-pin slew at TT | 60 ps | 27.7 ps | run 35 | de8ff7f |
+| Router faults, DRC and LVS | none | 0, 0, pass | run 35 | de8ff7f |
+| Gate-level simulation, equivalence, crossings | every run and point | pass | run 35 | de8ff7f |
+| Static IR drop, func and mbist, SS, bumps centred | 3% per rail | VDD 1.77% and 1.73%, VSS 1.16% and 1.15% (estimate) | run 35 | de8ff7f |
+| Static IR drop, func and mbist, SS, worst bump offset | 3% per rail | VDD 2.62% and 2.60%, VSS 1.66% and 1.61% (estimate) | run 35 | de8ff7f |
+| Static IR drop, func and mbist, TT, bumps centred | 3% per rail | VDD 1.52% and 1.47%, VSS 0.99% and 0.94% (estimate) | run 35 | de8ff7f |
+| Static IR drop, func and mbist, TT, worst bump offset | 3% per rail | VDD 2.15% and 2.14%, VSS 1.44% and 1.38% (estimate) | run 35 | de8ff7f |
+| Power, workload | 120 to 150 mW expected | 121.9 mW (estimate) | run 35 | de8ff7f |
+| Scan shift through every chain, final netlist | 16 chains | pass, 4,008 flops | run 35 | de8ff7f |
+| Scan capture through every macro bypass, final netlist | 22 macros | pass, 4,384 of 4,384 bank and 488 of 491 table input bits seen | run 35 | de8ff7f |
+| Four-state reset simulation | no unknown control output, STATUS 0 | pass, resets released in three orders, 2,000 samples and one STATUS read each | run 35 | de8ff7f |
+| SLVT share | at most 25% of cells | 0.1% | run 35 | de8ff7f |
+| Spare cells | every logic region | 47 groups, 376 cells, 43.2 um2, nearest 8.3 to 58.1 um | run 35 | de8ff7f |
+| Clock skew and insertion at SS | plan's 60 and 350 ps | 39.4 ps, 346.1 ps | run 35 | de8ff7f |
+| SRAM clock advance, SS and FF | plan's 30 to 175 ps | SS 66.4 to 156.0 ps; FF 15.6 ps at bank 4 in `func`, 14.4 to 27.1 ps over the modes (open) | run 35 | de8ff7f |
 
 The setup and hold figures are estimates, because the SRAM macros have a
 typical Liberty only and are timed with it derated by 10%. Both include the
-macro pins. In run 33 the worst setup path at SS ran from the write buffer
+macro pins. In run 35 the worst setup path at SS ran from the write buffer
 to bank 3's write data pin `wd_in[45]`, a setup check at the macro, and in
 run 29 it ran between registers, from bank 5's `candidate_priority[0]` to
 the reduction's `group_action[26]`. The hold of the macro input pins at FF
 rests on the ECO's hold cells (section 5).
 
-The records of runs 12 to 33 in `runs/` give the bench changes, the IR at
+The records of runs 12 to 35 in `runs/` give the bench changes, the IR at
 the worst bump offset, the hand-off views, the mutant proof, the clock tree
 trials, the wide rule, the spine taps and the inverter repeaters for the
 SRAM branch, the ECO's buffer cap (run 28), the slew of the ECO's new nets
-(run 31), tables_valid at overlapping resets (run 32) and the runs of
-record. The ECO of run 33 added 1,207 hold buffers in func at FF, with a
+(run 31), tables_valid at overlapping resets (run 32), the fall of busy
+after a command and after presetn (run 34) and the runs of record. The
+ECO of run 35 added 1,207 hold buffers in func at FF, with a
 cap of 3% of the instances.
 
 ## 2. Building
@@ -163,7 +158,8 @@ reasoning, and are not yet closed.
   lookup of another row came between (run 12). The capture simulation loads
   them through the chains and compares them with the RTL.
 - The capture simulation leaves three table macro input bits unseen
-  (`valid_3` of both second-level port tables and one `pointer_flag_3`), and
+  (`pointer_flag_3` of both second-level port tables and of the stage-one
+  extension table, run 35), and
   the banks' hit flag (13 banks) and parity-error flag (4 banks) never
   change under its loads. Its per-macro counts rest on loads written into
   the flops, and the planted bypass fault was found by those loads, not by
@@ -171,7 +167,7 @@ reasoning, and are not yet closed.
 - The SRAM clock branch reaches the far banks, about 300 um from the `clk`
   port and from the write buffer, only 5.8 ps ahead of their registers at FF
   in runs 18 and 22, 6.2 ps in runs 25 and 26, 16.0 ps at bank 4 in run
-  29 and 15.6 ps there in runs 31 and 33. Six attempts missed the plan's 30 ps: LVT chains and
+  29 and 15.6 ps there in runs 31, 33 and 35. Six attempts missed the plan's 30 ps: LVT chains and
   chains from the register trunk (run 16), SLVT chains with padding (runs 16
   to 18), the wide routing rule (runs 19 to 21, 28.8 ps routed but failing
   sign-off's routing spacing, off by default) and the branch taken off the
@@ -186,38 +182,35 @@ reasoning, and are not yet closed.
   setup session cuts each such net to 80 um, which closed run 29's slew
   miss (run 31), but the hold and retiming sessions' nets are judged on the
   same missing parasitics, and only sign-off's extraction reads their slew.
-- The scan capture simulation leaves the lookup address registers of a
-  table unseen whenever its random base sets the slot flag in front of
-  that table (`slot_valid_1` for the stage-one tables, `slot_valid_3` for
-  the port tables), because the table then takes the slot's address. With
-  the flop order of runs 29, 31 and 33 the default seed sets both, and 444 of
-  the 491 table input bits are seen (488 in run 26, whose draw was not read
-  back). Seeds 12 and 13 on run 29's netlist, run by hand, saw the
-  stage-one table addresses only where `slot_valid_1` was 0. The
-  simulation passes, since its bar is on the mismatches, and no base yet
-  holds the slot flags at 0.
 - tables_valid reads 0 after a core reset inside an APB reset in which an
   initialization completed, so software initializes tables that were
   valid. No design of the flag keeps it there and also defines it at
   power-up (run 32). The overlap of 3 `clk` cycles from which interface
   section 10.2 makes the clearing certain rests on the synchronizer
-  latency, and the status bench tries it at one point with no late first
-  flop.
+  latency. The status bench tries overlaps of 3 to 12 cycles, each at
+  eight points of the `pclk` period, with no late first flop (run 35).
 - The four-state reset simulation drops the frontend's constant X on
   branches that an earlier condition decides (run 32). Those constants are
   not in the RTL, and with them busy read X after rst_n rose first, where
-  the hardware holds 0. The planted register left out of reset still
-  fails, but no other planted fault shows that the change hides no real X.
+  the hardware holds 0. The RTL assigns no X of its own today, but the
+  translation would drop one that a later change wrote into a reachable
+  branch, and no planted fault covers that case. The planted register left
+  out of reset still fails.
 - The spare cells have not been used by a metal-only change, so no ECO has
   yet shown that one can be wired in metal alone.
-- Interface section 8.2 bounds the fall of busy at 8 `pclk` cycles after a
-  command ends in the core. The bound rests on the timing of the status
-  handshake and a zero-delay simulation, and no test checks it.
-- The status bench takes the end of an initialization from its nominal
-  2,050 cycles, because with the input idle nothing at the ports shows it.
-  It runs as a second bench of the sign-off configuration, which
-  `signoff run --release` does not count, so the release bars judge the
-  design's own bench alone.
+- The status bench checks the bounds of interface section 8.2 on the fall
+  of busy in zero-delay simulation only (run 34). A first flop that
+  resolves late is not simulated, and in that case the bound of 5 `pclk`
+  cycles after presetn rises holds with no edge to spare, by reasoning. The
+  polled runs met the bound of 8 cycles with 36.1 ns to spare, so a status
+  handshake two `pclk` cycles slower passed them, and only the runs with
+  presetn caught it.
+- With the input idle nothing at the ports shows the end of an
+  initialization, so the status bench takes it between the two edges that
+  interface sections 8.2 and 8.4 give. Only its fourth run fixes the end
+  exactly, by holding off the first slot with keys. The bench runs as a
+  second bench of the sign-off configuration, which `signoff run --release`
+  does not count, so the release bars judge the design's own bench alone.
 - The ECO's hold session of func at FF stopped at the resizer's buffer cap
   in run 28 after 722 buffers, although runs 22 to 26 added more than that
   under the same cap. The cap is now 3% (run 28), and why the count
@@ -230,9 +223,9 @@ reasoning, and are not yet closed.
   change is. On this layout the first two attempts stop at DRT-1231 on the
   SI pins of `u_control.u_apb.mirror_q[18]` and `u_lookup.trail_9[22]`,
   nets that the ECO did not touch, and only the third, in a new session,
-  routes clean (runs 29, 31 and 33). A second `detailed_route` in the same
-  session stalled at 276 markers (run 24), and the cause inside the router
-  was not examined.
+  routes clean (runs 29, 31, 33 and 35). A second `detailed_route` in the
+  same session stalled at 276 markers (run 24), and the cause inside the
+  router was not examined.
 - The ECO's repair sessions judge setup on the parasitics of the database
   before their edits. After the reroute, func setup at SS read 27.7 ps
   below the retiming session's figure (run 25), and the swap stage makes up
@@ -248,16 +241,23 @@ reasoning, and are not yet closed.
 
 ## 5. Release
 
-Release 1.3 is the current release, and releases 1.2, 1.1 and 1.0 stay
-buildable from their commits. The four are described in the next table.
+Release 1.4 is the current release, and releases 1.3, 1.2, 1.1 and 1.0
+stay buildable from their commits. The five are described in the next
+table.
 
-| Item | Release 1.3 | Release 1.2 | Release 1.1 | Release 1.0 |
-|---|---|---|---|---|
-| Commit | e210af2 (flow, design and constraint files as at 2e356f9) | 49f285f (flow, design and constraint files as at 7a6ec66) | fb6baff (flow and design files as at 09d9296) | b45ffb4 |
-| Run of record | run 33, `make signoff` from an empty build folder at 2e356f9, SIGNOFF PASS, 28 checks, every flow database equal to run 31's | run 31, `make signoff` from an empty build folder at 7a6ec66, SIGNOFF PASS, 28 checks | run 26, `make signoff` from an empty build folder, SIGNOFF PASS, 28 checks, every figure equal to run 25's at 09d9296 | run 22, `make signoff` from an empty build folder, SIGNOFF PASS, 28 checks |
-| Release bars | `make release` on run 33's final database, SIGNOFF PASS, 29 checks, record 24 of 24 figures equal to that run's `runs/signoff.csv` | `make release` on run 31's final database, SIGNOFF PASS, 29 checks, record 24 of 24 figures equal to that run's `runs/signoff.csv` | `make release` on run 26's final database, SIGNOFF PASS, 29 checks, record 24 of 24 figures equal to that run's `runs/signoff.csv` | `make release` on run 22's final database, SIGNOFF PASS, 29 checks, figures equal to `runs/signoff.csv` |
-| Open | SRAM clock advance at FF, 15.6 ps against 30 ps (own clock check, `signoff/pending`) | SRAM clock advance at FF, 15.6 ps against 30 ps (own clock check, `signoff/pending`) | SRAM clock advance at FF, 6.2 ps against 30 ps | SRAM clock advance at FF, 5.8 ps against 30 ps |
-| Views | rebuilt by `make signoff` from the final database, read by `make handoff-check` with no failure, pin-order file equal to the layout's pins (run 33) | rebuilt by `make signoff` from the final database, read by `make handoff-check` with no failure, pin-order file equal to the layout's pins (run 31) | rebuilt by `make signoff` from the final database, read by `make handoff-check` with no failure (run 26) | `make handoff` from a clean checkout, read by `make handoff-check` with no failure (run 22) |
+| Item | Release 1.4 | Release 1.3 | Release 1.2 | Release 1.1 | Release 1.0 |
+|---|---|---|---|---|---|
+| Commit | the commit that adds run 35's record (flow, design, constraint, bench and check files as at de8ff7f) | e210af2 (flow, design and constraint files as at 2e356f9) | 49f285f (flow, design and constraint files as at 7a6ec66) | fb6baff (flow and design files as at 09d9296) | b45ffb4 |
+| Run of record | run 35, `make signoff` from an empty build folder at 4166ad7, then at de8ff7f in the same checkout, SIGNOFF PASS, 28 checks, every flow database equal to runs 31 and 33 | run 33, `make signoff` from an empty build folder at 2e356f9, SIGNOFF PASS, 28 checks, every flow database equal to run 31's | run 31, `make signoff` from an empty build folder at 7a6ec66, SIGNOFF PASS, 28 checks | run 26, `make signoff` from an empty build folder, SIGNOFF PASS, 28 checks, every figure equal to run 25's at 09d9296 | run 22, `make signoff` from an empty build folder, SIGNOFF PASS, 28 checks |
+| Release bars | `make release` on run 35's final database, SIGNOFF PASS, 29 checks, record 24 of 24 figures equal to that run's `runs/signoff.csv` | `make release` on run 33's final database, SIGNOFF PASS, 29 checks, record 24 of 24 figures equal to that run's `runs/signoff.csv` | `make release` on run 31's final database, SIGNOFF PASS, 29 checks, record 24 of 24 figures equal to that run's `runs/signoff.csv` | `make release` on run 26's final database, SIGNOFF PASS, 29 checks, record 24 of 24 figures equal to that run's `runs/signoff.csv` | `make release` on run 22's final database, SIGNOFF PASS, 29 checks, figures equal to `runs/signoff.csv` |
+| Open | SRAM clock advance at FF, 15.6 ps against 30 ps (own clock check, `signoff/pending`) | SRAM clock advance at FF, 15.6 ps against 30 ps (own clock check, `signoff/pending`) | SRAM clock advance at FF, 15.6 ps against 30 ps (own clock check, `signoff/pending`) | SRAM clock advance at FF, 6.2 ps against 30 ps | SRAM clock advance at FF, 5.8 ps against 30 ps |
+| Views | rebuilt by `make signoff` from the final database, read by `make handoff-check` with no failure, pin-order file equal to the layout's pins (run 35) | rebuilt by `make signoff` from the final database, read by `make handoff-check` with no failure, pin-order file equal to the layout's pins (run 33) | rebuilt by `make signoff` from the final database, read by `make handoff-check` with no failure, pin-order file equal to the layout's pins (run 31) | rebuilt by `make signoff` from the final database, read by `make handoff-check` with no failure (run 26) | `make handoff` from a clean checkout, read by `make handoff-check` with no failure (run 22) |
+
+Release 1.4 differs from release 1.3 in interface sections 8.2 and 10.1,
+the status bench's checks of busy's fall and its fourth run, the overlaps
+that its third run tries, and the capture simulation's slot flags. Its
+RTL, constraints and flow are those of release 1.2, and its layout is the
+same.
 
 Release 1.3 differs from release 1.2 in the interface's rule for
 overlapping resets and its statement of STATUS after power-up, the status
@@ -283,5 +283,5 @@ The block is not signed off as a whole while the SRAM advance stands. In
 every release some macros' clocks lead their registers by less than the
 plan's 30 ps at FF, so the hold of their input pins rests on the ECO's hold
 cells instead of the clock lead. Sign-off timed that hold at FF in every
-mode, and the least slack was +16.4 ps in releases 1.3 and 1.2, +8.8 ps
+mode, and the least slack was +16.4 ps in releases 1.4, 1.3 and 1.2, +8.8 ps
 in release 1.1 and +10.9 ps in release 1.0, all estimates (section 1).
