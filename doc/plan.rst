@@ -734,8 +734,8 @@ equal to run 31's, and passed sign-off, and ``signoff run --release`` then
 passed on the same final database. The advance at FF is still open, at
 15.6 ps at bank 4 in ``func``.
 
-Release 1.4 is the commit that adds run 35's record, with the flow,
-design, constraint, bench and check files of commit de8ff7f. It keeps the
+Release 1.4 is commit 28d44d5, with the flow, design, constraint, bench
+and check files of commit de8ff7f. It keeps the
 RTL, constraints and flow of release 1.2, corrects interface section 8.2
 on the edge at which a command acts and on the fall of busy after presetn
 rises, and makes section 10.1 agree with section 10.2 on a short overlap

@@ -24,8 +24,8 @@ APB, test, clocks and resets on the south.
 
 ## 1. Status
 
-Release 1.4 is the current release, with run 35 as its run of record
-(section 5). Its RTL, constraints and flow are those of release 1.2
+Release 1.4 is the current release, commit 28d44d5 with run 35 as its
+run of record (section 5). Its RTL, constraints and flow are those of release 1.2
 (commit 7a6ec66), which carries the one RTL change since the freeze
 (commit dcd3c0b, plan section 11). Releases 1.3 and 1.4 correct the
 interface document where it disagreed with the block, and add the checks
@@ -247,7 +247,7 @@ table.
 
 | Item | Release 1.4 | Release 1.3 | Release 1.2 | Release 1.1 | Release 1.0 |
 |---|---|---|---|---|---|
-| Commit | the commit that adds run 35's record (flow, design, constraint, bench and check files as at de8ff7f) | e210af2 (flow, design and constraint files as at 2e356f9) | 49f285f (flow, design and constraint files as at 7a6ec66) | fb6baff (flow and design files as at 09d9296) | b45ffb4 |
+| Commit | 28d44d5 (flow, design, constraint, bench and check files as at de8ff7f) | e210af2 (flow, design and constraint files as at 2e356f9) | 49f285f (flow, design and constraint files as at 7a6ec66) | fb6baff (flow and design files as at 09d9296) | b45ffb4 |
 | Run of record | run 35, `make signoff` from an empty build folder at 4166ad7, then at de8ff7f in the same checkout, SIGNOFF PASS, 28 checks, every flow database equal to runs 31 and 33 | run 33, `make signoff` from an empty build folder at 2e356f9, SIGNOFF PASS, 28 checks, every flow database equal to run 31's | run 31, `make signoff` from an empty build folder at 7a6ec66, SIGNOFF PASS, 28 checks | run 26, `make signoff` from an empty build folder, SIGNOFF PASS, 28 checks, every figure equal to run 25's at 09d9296 | run 22, `make signoff` from an empty build folder, SIGNOFF PASS, 28 checks |
 | Release bars | `make release` on run 35's final database, SIGNOFF PASS, 29 checks, record 24 of 24 figures equal to that run's `runs/signoff.csv` | `make release` on run 33's final database, SIGNOFF PASS, 29 checks, record 24 of 24 figures equal to that run's `runs/signoff.csv` | `make release` on run 31's final database, SIGNOFF PASS, 29 checks, record 24 of 24 figures equal to that run's `runs/signoff.csv` | `make release` on run 26's final database, SIGNOFF PASS, 29 checks, record 24 of 24 figures equal to that run's `runs/signoff.csv` | `make release` on run 22's final database, SIGNOFF PASS, 29 checks, figures equal to `runs/signoff.csv` |
 | Open | SRAM clock advance at FF, 15.6 ps against 30 ps (own clock check, `signoff/pending`) | SRAM clock advance at FF, 15.6 ps against 30 ps (own clock check, `signoff/pending`) | SRAM clock advance at FF, 15.6 ps against 30 ps (own clock check, `signoff/pending`) | SRAM clock advance at FF, 6.2 ps against 30 ps | SRAM clock advance at FF, 5.8 ps against 30 ps |
