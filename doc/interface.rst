@@ -365,6 +365,13 @@ section 10.2 gives. tables_valid, mbist_done and mbist_pass may lag the core by 
 ``pclk`` cycles while busy is 1. A read that shows busy 0 shows them as
 they stand after the command or the reset.
 
+The core sets tables_valid in the cycle in which an initialization stops
+running, and both reach the APB side in one status snapshot. tables_valid
+therefore rises in the read in which busy falls, and never in a read that
+still shows busy 1.
+mbist_done and mbist_pass may read 1 a few ``pclk`` cycles before busy
+falls.
+
 6.2 Table access registers
 --------------------------
 

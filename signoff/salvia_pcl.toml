@@ -15,7 +15,8 @@ design  = "design.json"
 # Initialize, presetn or rst_n against Initialize and MBIST runs, rst_n
 # inside an APB reset in which an Initialize ended, and the fall of busy
 # after a run's end and after presetn rises, judging busy, tables_valid and
-# the MBIST flags in every read.
+# the MBIST flags in every read. Its fifth run reads FIRST_ERROR with each
+# SEC-DED table's word the first in error (interface 4.4).
 [[extra_bench]]
 top       = "salvia_pcl_status_tb"
 files     = ["tb/salvia_pcl_fault_pkg.sv",
@@ -26,7 +27,8 @@ files     = ["tb/salvia_pcl_fault_pkg.sv",
 plusargs  = ["+test=initialize_under_apb_reset",
              "+test=status_after_reset",
              "+test=core_reset_in_apb_reset",
-             "+test=busy_after_end"]
+             "+test=busy_after_end",
+             "+test=first_error"]
 timescale = "1ns/1ps"
 
 # -----------------------------------------------------------------------------

@@ -1,6 +1,6 @@
 // =============================================================================
 // salvia_pcl_status_tb.sv
-// STATUS around presetn and rst_n
+// STATUS around the resets, and FIRST_ERROR order
 // =============================================================================
 
 module salvia_pcl_status_tb;
@@ -17,12 +17,15 @@ module salvia_pcl_status_tb;
   localparam int          LATENCY       = 10;
   localparam int          ERROR_LINES   = 6;    // shown per scenario
 
-  localparam logic [11:0] REG_ID        = 12'h000;
-  localparam logic [11:0] REG_STATUS    = 12'h004;
-  localparam logic [11:0] REG_COMMAND   = 12'h008;
-  localparam logic [11:0] REG_TABLE     = 12'h00C;
-  localparam logic [11:0] REG_ADDRESS   = 12'h010;
-  localparam logic [11:0] REG_DATA0     = 12'h020;
+  localparam logic [11:0] REG_ID                  = 12'h000;
+  localparam logic [11:0] REG_STATUS              = 12'h004;
+  localparam logic [11:0] REG_COMMAND             = 12'h008;
+  localparam logic [11:0] REG_TABLE               = 12'h00C;
+  localparam logic [11:0] REG_ADDRESS             = 12'h010;
+  localparam logic [11:0] REG_DATA0               = 12'h020;
+  localparam logic [11:0] REG_PORT_UNCORRECTABLE  = 12'h054;
+  localparam logic [11:0] REG_STAGE_UNCORRECTABLE = 12'h05C;
+  localparam logic [11:0] REG_FIRST_ERROR         = 12'h068;
 
   localparam logic [31:0] ID_VALUE      = 32'h5043_4C10;
 
@@ -35,6 +38,7 @@ module salvia_pcl_status_tb;
   localparam logic [2:0]  OP_WRITE      = 3'd1;
   localparam logic [2:0]  OP_INITIALIZE = 3'd3;
   localparam logic [2:0]  OP_MBIST      = 3'd4;
+  localparam logic [2:0]  OP_CLEAR      = 3'd5;
 
   // Initialize with the input idle: 2,048 slots, one a cycle, after the
   // command has crossed to clk (section 8.4). The scenarios place the resets
@@ -257,6 +261,16 @@ module salvia_pcl_status_tb;
   realtime accept_edge     = 0.0;
   bit      accept_seen     = 1'b0;
 
+  // The error key of test 5 reads one word of every SEC-DED table, each at
+  // a row of its own, through pointers in its port L1 and stage one words.
+  localparam logic [15:0] ERROR_KEY_SOURCE_PORT      = 16'h7766;
+  localparam logic [15:0] ERROR_KEY_DESTINATION_PORT = 16'h01BB;
+  localparam logic [31:0] ERROR_KEY_DESTINATION      = {11'h002, 8'h05, 13'h0ABC};
+
+  bit      error_key       = 1'b0;
+  int      results         = 0;
+  int      error_results   = 0;
+
   always @(negedge clk) begin
     key_valid    = keys_on;
     key_src_addr = $urandom;
@@ -265,6 +279,17 @@ module salvia_pcl_status_tb;
     key_src_port = 16'($urandom);
     key_dst_port = 16'($urandom);
     key_tag      = 16'($urandom);
+    if (error_key) begin
+      key_dst_addr = ERROR_KEY_DESTINATION;
+      key_src_port = ERROR_KEY_SOURCE_PORT;
+      key_dst_port = ERROR_KEY_DESTINATION_PORT;
+    end
+    if (res_valid === 1'b1) begin
+      results++;
+      if (res_error === 1'b1) begin
+        error_results++;
+      end
+    end
     // The result registered at the last edge belongs to the key sampled
     // LATENCY - 1 edges before it.
     if (res_valid === 1'b1 && !accept_seen && accept_watch > 0.0 && clk_rise_time > accept_watch) begin
@@ -361,6 +386,7 @@ module salvia_pcl_status_tb;
   bit      expect_mbist_done   = 1'b0;
   bit      expect_mbist_pass   = 1'b0;
   bit      busy_read_zero      = 1'b0;  // busy has read 0 since the last COMMAND write
+  bit      valid_low_in_busy   = 1'b0;  // tables_valid has read 0 with busy 1 since busy last read 0
   realtime command_edge        = 0.0;   // the edge that ended the last COMMAND write
 
   typedef struct {
@@ -391,6 +417,16 @@ module salvia_pcl_status_tb;
     end
     if (!status[BUSY]) begin
       busy_read_zero = 1'b1;
+    end
+
+    // tables_valid rises in the read in which busy falls (6.1).
+    if (!status[BUSY]) begin
+      valid_low_in_busy = 1'b0;
+    end else if (!status[CORE_IN_RESET] && !status[TABLES_VALID]) begin
+      valid_low_in_busy = 1'b1;
+    end else if (!status[CORE_IN_RESET] && valid_low_in_busy) begin
+      fail($sformatf("STATUS 0x%02x read at %0.3f ns: tables_valid rose while busy reads 1", status,
+                     apb_ready_edge));
     end
     if (!status[BUSY] && !status[CORE_IN_RESET] &&
         (status[TABLES_VALID] != expect_tables_valid || status[MBIST_DONE] != expect_mbist_done ||
@@ -464,8 +500,9 @@ module salvia_pcl_status_tb;
 
   task automatic post(input logic [2:0] opcode);
     reg_write(REG_COMMAND, 32'(opcode));
-    command_edge   = apb_end_edge;
-    busy_read_zero = 1'b0;
+    command_edge      = apb_end_edge;
+    busy_read_zero    = 1'b0;
+    valid_low_in_busy = 1'b0;
   endtask
 
   // Poll STATUS back to back until busy reads 0.
@@ -1090,6 +1127,116 @@ module salvia_pcl_status_tb;
   endtask
 
   // ===========================================================================
+  // Test 5: first_error
+  // ===========================================================================
+
+  localparam int          ERROR_KEYS = 4;
+
+  // Rows of the error key, by table code
+  localparam logic [10:0] ERROR_ROW [6] = '{11'h077, 11'h001, 11'h266, 11'h1BB, 11'h002, 11'h305};
+
+  function automatic string table_macro(int code);
+    case (code)
+      0:       return "u_lookup.u_port_source.u_first_ram";
+      1:       return "u_lookup.u_port_destination.u_first_ram";
+      2:       return "u_lookup.u_port_source.u_second_ram";
+      3:       return "u_lookup.u_port_destination.u_second_ram";
+      4:       return "u_lookup.u_stage_one.u_first_ram";
+      default: return "u_lookup.u_stage_one.u_extension_ram";
+    endcase
+  endfunction
+
+  function automatic bit port_table(int code);
+    return code < 4;
+  endfunction
+
+  function automatic int data_bits(int code);
+    return code < 2 ? 27 : 32;
+  endfunction
+
+  // Two flipped check bits make an uncorrectable error that leaves the data
+  // bits, and so the rows the key reads, unchanged. The first table of each
+  // case ranks first in section 4.4, and FIRST_ERROR must name it and its row.
+  task automatic error_case(input int first, input int second);
+    logic [31:0] value;
+    logic [31:0] expected;
+    int          results_before;
+    int          errors_before;
+    int          tables [2];
+
+    scenario = second < 0 ? $sformatf("H table %02x alone", first) :
+                            $sformatf("H tables %02x and %02x", first, second);
+    post(OP_CLEAR);
+    wait_idle(2000.0, value);
+
+    tables = '{first, second};
+    fault_clear();
+    for (int k = 0; k < 2; k++) begin
+      if (tables[k] >= 0) begin
+        fault_set(k, table_macro(tables[k]), int'(ERROR_ROW[tables[k]]),
+                  256'(3) << data_bits(tables[k]), FAULT_FLIP);
+      end
+    end
+
+    @(posedge clk);
+    results_before = results;
+    errors_before  = error_results;
+    error_key      = 1'b1;
+    keys_on        = 1'b1;
+    repeat (ERROR_KEYS) @(posedge clk);
+    keys_on = 1'b0;
+    repeat (LATENCY + 4) @(posedge clk);
+    error_key = 1'b0;
+
+    for (int k = 0; k < 2; k++) begin
+      if (tables[k] >= 0 && fault_matches[k] != 1) begin
+        fail($sformatf("the fault on table %02x matched %0d SRAM models", tables[k], fault_matches[k]));
+      end
+    end
+    fault_clear();
+    if (results - results_before != ERROR_KEYS || error_results - errors_before != ERROR_KEYS) begin
+      fail($sformatf("%0d results, %0d with res_error, expected %0d and %0d", results - results_before,
+                     error_results - errors_before, ERROR_KEYS, ERROR_KEYS));
+    end
+
+    // Counters and FIRST_ERROR are snapshots at most 1 us old (6).
+    #(1200.0);
+    expected = {1'b1, 9'd0, 6'(first), 5'd0, ERROR_ROW[first]};
+    reg_read(REG_FIRST_ERROR, value);
+    if (value != expected) begin
+      fail($sformatf("FIRST_ERROR 0x%08x, expected 0x%08x", value, expected));
+    end
+    expected = (port_table(first) || (second >= 0 && port_table(second))) ? ERROR_KEYS : 0;
+    reg_read(REG_PORT_UNCORRECTABLE, value);
+    if (value != expected) begin
+      fail($sformatf("PORT_UNCORRECTABLE %0d, expected %0d", value, expected));
+    end
+    expected = (!port_table(first) || (second >= 0 && !port_table(second))) ? ERROR_KEYS : 0;
+    reg_read(REG_STAGE_UNCORRECTABLE, value);
+    if (value != expected) begin
+      fail($sformatf("STAGE_UNCORRECTABLE %0d, expected %0d", value, expected));
+    end
+  endtask
+
+  // Every table first once, then the first-level word against a second-level
+  // one and each pair of second-level words
+  task automatic first_error();
+    scenario = "setup";
+    initialize_plain();
+    table_write(6'h00, ERROR_ROW[0], 32'h0400_0002);
+    table_write(6'h01, ERROR_ROW[1], 32'h0400_0001);
+    table_write(6'h04, ERROR_ROW[4], 32'h8000_0003);
+
+    for (int code = 0; code < 6; code++) begin
+      error_case(code, -1);
+    end
+    error_case(4, 2);
+    error_case(2, 3);
+    error_case(2, 5);
+    error_case(3, 5);
+  endtask
+
+  // ===========================================================================
   // Main and watchdog
   // ===========================================================================
 
@@ -1121,6 +1268,7 @@ module salvia_pcl_status_tb;
       "status_after_reset":         status_after_reset();
       "core_reset_in_apb_reset":    core_reset_in_apb_reset();
       "busy_after_end":             busy_after_end();
+      "first_error":                first_error();
       default: begin
         fail($sformatf("unknown +test=%s", test_name));
       end
