@@ -34,6 +34,13 @@ that hold the block to it.
 Interface section 10.2 gives what STATUS.tables_valid reads when a core
 reset overlaps an APB reset.
 
+Commit 0507fa5, after release 1.4, adds a fifth run to the second bench
+that reads FIRST_ERROR with each SEC-DED table's word the first in error,
+and a check in every STATUS read of that bench that tables_valid rises in
+the read in which busy falls, as interface section 6.1 now states (run 36).
+Its RTL, constraints, flow and layout are those of release 1.4, and
+`.ci/run` passed at that commit.
+
 Run 35 (`runs/35_run_of_record.rst`) ran `make signoff` from an empty
 build folder at commit 4166ad7 and then at commit de8ff7f in the same
 checkout, which changed only the status bench and the scan capture
@@ -59,6 +66,8 @@ figure, the run that produced it and the commit of that run.
 | MBIST run time | at most 25,000 cycles | 20,488 (20,720 from COMMAND to idle) | run 35, bench `+test=mbist` | de8ff7f |
 | MBIST on all 22 macros | every pass flag | pass, one stuck bit per macro type fails exactly its macro | run 35, bench and gate-level `+test=mbist` | de8ff7f |
 | STATUS around the resets | interface 6.1, 8.2, 10.2 | pass, 4 runs, 8 and 33 reset points, the idle cases, 60 overlap cases and 166 ends of an Initialize, least margin 10.4 ns to the busy bounds of 8.2 | run 35, status bench | de8ff7f |
+| FIRST_ERROR, each SEC-DED table first | interface 4.4 | pass, 6 tables alone and 4 pairs, table, row and both uncorrectable counters | run 36, status bench `+test=first_error` | 0507fa5 |
+| tables_valid rises with busy's fall | interface 6.1 | pass, every STATUS read of the 5 status bench runs | run 36, status bench | 0507fa5 |
 | Line and branch coverage | 90% | 99.8% and 99.7% (99.5% and 99.4% by the design's own bench alone) | run 35 | de8ff7f |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | run 35 | de8ff7f |
 | Utilization | 56% at freeze | 55.9% at freeze, 57.9% routed | floorplan, run 35 | b1759a3, de8ff7f |
@@ -90,12 +99,13 @@ run 29 it ran between registers, from bank 5's `candidate_priority[0]` to
 the reduction's `group_action[26]`. The hold of the macro input pins at FF
 rests on the ECO's hold cells (section 5).
 
-The records of runs 12 to 35 in `runs/` give the bench changes, the IR at
+The records of runs 12 to 36 in `runs/` give the bench changes, the IR at
 the worst bump offset, the hand-off views, the mutant proof, the clock tree
 trials, the wide rule, the spine taps and the inverter repeaters for the
 SRAM branch, the ECO's buffer cap (run 28), the slew of the ECO's new nets
 (run 31), tables_valid at overlapping resets (run 32), the fall of busy
-after a command and after presetn (run 34) and the runs of record. The
+after a command and after presetn (run 34), FIRST_ERROR order and the
+rise of tables_valid (run 36) and the runs of record. The
 ECO of run 35 added 1,207 hold buffers in func at FF, with a
 cap of 3% of the instances.
 
@@ -129,7 +139,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 |---|---|
 | `doc/` | the specification (`plan.rst`), the port and register datasheet (`interface.rst`), the review table (`design_review.rst`) |
 | `rtl/` | the RTL, one module per file |
-| `tb/` | the self-checking testbench, the second bench of STATUS around the resets, and the SRAM models with their fault-injection package |
+| `tb/` | the self-checking testbench, the second bench (STATUS around the resets and FIRST_ERROR order), and the SRAM models with their fault-injection package |
 | `model/` | the reference model, its unit tests and the generator of `tests/cases/` |
 | `tests/` | the generated test cases, the own checks' failing inputs and the equivalence proof of the surviving MBIST mutant |
 | `constraints/` | one SDC per mode (`func`, `mbist`, `shift`, `capture`) and the flow's SDC |
@@ -211,6 +221,11 @@ reasoning, and are not yet closed.
   exactly, by holding off the first slot with keys. The bench runs as a
   second bench of the sign-off configuration, which `signoff run --release`
   does not count, so the release bars judge the design's own bench alone.
+  The design's own bench is locked, so the FIRST_ERROR order of interface
+  section 4.4 and the rise of tables_valid with busy's fall are checked in
+  the second bench only. Its fifth run has not been run on a netlist, and
+  the rise of tables_valid rests on reasoning where a synchronizer resolves
+  late (run 36).
 - The ECO's hold session of func at FF stopped at the resizer's buffer cap
   in run 28 after 722 buffers, although runs 22 to 26 added more than that
   under the same cap. The cap is now 3% (run 28), and why the count
