@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 Run 36: FIRST_ERROR order and the rise of tables_valid
-=====================================================
+======================================================
 
 1. Case
 =======
